@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the specification by readers who had no part
+in it. They worked concrete cases through the plan and reported only faults
+that they could show. Each row below gives the failing case, the fix that the
+specification now carries, and the test or run that covers it. Rows DR-1 to
+DR-10 come from the first review and rows DR-11 to DR-16 from a second
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 40 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - The gather stalled with the rest of the core while the fill released
+       window rows by cycle count. A frame-1 pause, a result stall of ten or
+       more cycles, or a stripe end with the next stripe's 416 fill beats let
+       a waiting pixel read a row that had already been replaced.
+     - The gather never stalls. A pixel is admitted only with its window rows
+       present and a place in the ten-entry queue behind G7, so it reaches the
+       queue in fixed time.
+     - RTL assertions on the gather latency and on fill against read order,
+       active in every bench run with stalls on all three streams
+   * - DR-2
+     - serious
+     - The advance required a frame-1 beat, so the last pixels and the two
+       bottom output rows never left after the final beat and the pass hung.
+       Inside a pass, a stripe's last rows waited for the next stripe.
+     - Every stage has a valid bit. The sequencer enters two drain rows after
+       each stripe and lets bubbles through until the core is empty.
+     - every bench run ends with all results and ``tlast``;
+       ``stripe_overhead_cycles`` in the workload run
+   * - DR-3
+     - serious
+     - A pin register on ``m_axis_out_tready`` made the block learn of a
+       transfer one cycle late, so it either repeated a beat or ran at half
+       rate. A registered advance with two output entries overflowed or ran
+       at 693 pixels per 1,000 cycles.
+     - ``m_axis_out_tready`` loads the output register directly. The buffer
+       has three entries and the advance assumes that no beat leaves in the
+       current cycle.
+     - ``pixels_per_kcycle`` goal; random result stalls with a beat-count
+       scoreboard; placed timing of the tready path
+   * - DR-4
+     - serious
+     - Clock gates enabled only by the advance gave gated valid bits no edge
+       during reset, so leftover results came out after a mid-pass reset.
+     - Every clock gate's enable is ORed with its domain's reset.
+     - rst_n-alone bench run in mid-traffic; gate-level runs from random and
+       all-ones starts; four-state reset simulation
+   * - DR-5
+     - serious
+     - A register reset just after START cleared the request and the
+       configuration while the core copied them. A core reset right after the
+       acknowledge lost the pulse in the hclk synchronizer, and a second,
+       unrequested pass ran.
+     - The held copy has no reset. A request still open when the core leaves
+       reset is acknowledged without a pass and reported as aborted.
+     - bench runs with each reset alone in mid-handshake
+   * - DR-6
+     - serious
+     - The register file took its reset through a synchronizer, so an access
+       in the first hclk cycle after release was lost with an OKAY response.
+     - ``ahb_hresetn`` is released synchronously and used directly as a
+       synchronous reset, timed like the other AHB-Lite inputs.
+     - bench access in the first hclk cycle after the reset
+   * - DR-7
+     - serious
+     - With an odd stripe offset the window started on an odd image column,
+       so a row needed 33 beats for 64 columns and the framing count failed.
+     - Frame-2 beats count from the window's first column, which is image
+       column ``48 s + ox - 8``. Banks use window column parity.
+     - ``flow_reach`` case with odd and extreme offsets, bit-exact
+   * - DR-8
+     - serious
+     - BUSY appeared only after the request had crossed to the core and back,
+       so a driver polling at once saw idle and a second START was lost.
+     - BUSY is set by the START write and clears only when the core's idle
+       returns after the acknowledge. A START while BUSY is ignored and
+       flagged.
+     - bench STATUS read in the cycle after START; START while busy
+   * - DR-9
+     - minor
+     - The plan counted seven gather cycles, but the registered admission adds
+       one.
+     - The gather takes eight cycles from the port register and one of the
+       nine stays spare.
+     - RTL assertion on the latency at exactly 8 cycles
+   * - DR-10
+     - minor
+     - The solve had less than half of the area it needs under the
+       averaging macros, and the east third of the core held most of the logic.
+     - Stream pins packed west, window cluster over the frame-2 pins,
+       averaging macros side by side on the north edge at the east end, solve
+       in the south-east.
+     - placed-design picture and utilisation by region in the trial run
+   * - DR-11
+     - serious
+     - Where the sample was clamped to the reach, the mismatch still used the
+       raw prior flow, so a pixel whose flow lies beyond the reach gained the
+       clamped-off part on every iteration (8 px became 10.02, then 12.04).
+     - The relative sample actually taken travels down the delay line, and
+       the build forms the mismatch from it.
+     - ``flow_reach`` case with flows beyond the reach, bit-exact against the
+       model that follows the same rule
+   * - DR-12
+     - serious
+     - Right-hand terms that carried the whole displacement needed a scale of
+       1/32 to fit the averaging word, which cost 15 output steps where the
+       matrix terms were small.
+     - The build uses the sample relative to the stripe offset, and the solve
+       adds the offset back after the division.
+     - ``flow_work`` case, where the model's flow error against the true
+       displacement is reported
+   * - DR-13
+     - serious
+     - The reset synchronizer cleared at once on the asynchronous assertion of
+       ``rst_n``, so ``tready`` and ``tvalid`` fell inside the DMA's setup
+       window.
+     - ``rst_n`` is synchronized for assertion and release alike, and every
+       clk register, the stream outputs included, resets synchronously.
+     - rst_n-alone bench run with the port protocol checks; the stream
+       outputs are timed as ordinary register outputs
+   * - DR-14
+     - serious
+     - After a core reset the idle input skid buffers took two leftover beats
+       from the DMA, which shifted every pixel of the next pass.
+     - An input's ``tready`` is 1 only while a pass that uses the stream runs
+       and some of its beats remain.
+     - rst_n-alone bench run with the DMA still presenting beats; a repeated
+       pass checked bit-exact
+   * - DR-15
+     - serious
+     - A register reset during a pass cleared BUSY while the core ran on, so a
+       new START was taken and the old pass consumed the new pass's beats.
+     - BUSY includes the inverse of the synchronized core idle, whose
+       synchronizer ignores the register reset. The core drops idle before it
+       acknowledges.
+     - ahb_hresetn-alone bench run during a pass
+   * - DR-16
+     - serious
+     - ``ahb_hresetn`` falling at the edge of a START could leave the held
+       configuration partly reset while the request rose.
+     - The held copy and its clock gate do not see the register reset. The
+       request rises from one flop a cycle after the copy is loaded.
+     - ahb_hresetn-alone bench run in mid-handshake

@@ -1,0 +1,224 @@
+Sealskin-OFE interface
+======================
+
+The block has one core clock domain with three AXI4-Stream ports on the south
+edge and one register clock domain with an AHB-Lite slave on the west edge.
+This document specifies what can be seen at the ports and registers, fully
+enough to verify the block from. The arithmetic of the results is in the
+specification.
+
+Ports
+-----
+
+======================= ====== ===== ====== ===== =================================================
+port                    dir    width clock  edge  use
+======================= ====== ===== ====== ===== =================================================
+``clk``                 in     1            west  core clock, 1.125 GHz
+``rst_n``               in     1     async  west  core reset, active low
+``hclk``                in     1            west  register clock, 400 MHz, asynchronous to ``clk``
+``ahb_hresetn``         in     1     hclk   west  register reset, active low, released synchronously
+``ahb_hsel``            in     1     hclk   west  slave select
+``ahb_haddr``           in     12    hclk   west  address
+``ahb_htrans``          in     2     hclk   west  transfer type
+``ahb_hwrite``          in     1     hclk   west  write
+``ahb_hsize``           in     3     hclk   west  transfer size
+``ahb_hwdata``          in     32    hclk   west  write data
+``ahb_hready``          in     1     hclk   west  previous transfer complete
+``ahb_hreadyout``       out    1     hclk   west  always 1: no wait states
+``ahb_hrdata``          out    32    hclk   west  read data
+``ahb_hresp``           out    1     hclk   west  always 0 (OKAY)
+``s_axis_cur_tdata``    in     128   clk    south frame-1 stream
+``s_axis_cur_tlast``    in     1     clk    south last beat of a stripe
+``s_axis_cur_tvalid``   in     1     clk    south
+``s_axis_cur_tready``   out    1     clk    south
+``s_axis_ref_tdata``    in     128   clk    south frame-2 stream
+``s_axis_ref_tlast``    in     1     clk    south last beat of a stripe
+``s_axis_ref_tvalid``   in     1     clk    south
+``s_axis_ref_tready``   out    1     clk    south
+``m_axis_out_tdata``    out    64    clk    south result stream
+``m_axis_out_tlast``    out    1     clk    south last beat of a stripe
+``m_axis_out_tvalid``   out    1     clk    south
+``m_axis_out_tready``   in     1     clk    south
+``scan_en``             in     1            west  scan shift enable, 0 in functional mode
+``scan_in``             in     16           west  scan chain inputs
+``scan_out``            out    16           west  scan chain outputs
+======================= ====== ===== ====== ===== =================================================
+
+In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread. Scan
+insertion connects both.
+
+South-edge pin order
+--------------------
+
+The DMA's port order, from west to east, is:
+
+1. ``s_axis_cur_tdata[0]`` to ``s_axis_cur_tdata[127]``, then
+   ``s_axis_cur_tlast``, ``s_axis_cur_tvalid``, ``s_axis_cur_tready``
+2. ``s_axis_ref_tdata[0]`` to ``s_axis_ref_tdata[127]``, then
+   ``s_axis_ref_tlast``, ``s_axis_ref_tvalid``, ``s_axis_ref_tready``
+3. ``m_axis_out_tdata[0]`` to ``m_axis_out_tdata[63]``, then
+   ``m_axis_out_tlast``, ``m_axis_out_tvalid``, ``m_axis_out_tready``
+
+That is 329 pins. The pin script places them from this list.
+
+Beat formats
+------------
+
+Coefficient sets are packed as ``rxx``, ``ryy``, ``rxy``, ``bx``, ``by`` from
+bit 0 upwards, 12 bits each (60 bits).
+
+========== ========== ==================================================================
+stream     pass       bits
+========== ========== ==================================================================
+frame-1    flow       [59:0] coefficients; [75:60] prior ``dx``; [91:76] prior ``dy``;
+                      [101:92] stripe offset ``ox``; [111:102] stripe offset ``oy``;
+                      [127:112] zero
+frame-1    expansion  [7:0] luma; the rest zero
+frame-2    flow       [63:0] window column ``2b``, [127:64] window column ``2b + 1``,
+                      each a coefficient set with 4 zero bits on top
+result     flow       [15:0] ``dx``; [31:16] ``dy``; the rest zero
+result     expansion  [59:0] coefficients; the rest zero
+========== ========== ==================================================================
+
+The prior flow and the results are signed with 6 fraction bits. The stripe
+offset is a signed integer and must be equal on every beat of a stripe. Bits
+marked zero are ignored on input and driven 0 on output.
+
+Stream sequence
+---------------
+
+For a pass of ``S`` stripes, stripe ``s`` with ``w`` output columns
+(``w = 48`` except in the last stripe) and ``c = w + 4`` input columns:
+
+========== ====================================== =============================
+stream     beats per stripe                        order
+========== ====================================== =============================
+frame-1    ``c * HEIGHT``                          rows top to bottom, columns west to east
+frame-2    ``32 * (HEIGHT + 12)`` (flow pass only) window rows top to bottom, beats west to east
+result     ``w * HEIGHT``                          rows top to bottom, columns west to east
+========== ====================================== =============================
+
+``tlast`` is 1 on the last beat of each stripe on every stream. The block
+drives it so on the result stream. On an input stream, a ``tlast`` of 1 on
+any other beat, or of 0 on a stripe's last beat, is a framing error: the
+stream's sticky error bit in STATUS is set and the pass continues by count.
+
+An input's ``tready`` is 1 only while a pass that uses the stream is running
+and some of its beats are still to be accepted. The frame-1 stream also holds
+``tready`` at 0 before the first beat of each stripe until the block can run
+that stripe: in a flow pass until the window holds the stripe's first 13
+rows, and in an expansion pass until the previous stripe's drain has entered
+the core. Within a stripe, frame-1 beats are then taken at one per cycle. The frame-2 stream is unused
+in an expansion pass. Between passes, and after a core reset, the block
+accepts no beat, whatever the DMA presents.
+
+Throughput is one frame-1 beat per cycle while every stream is ready. Each
+stripe adds a fixed overhead for the window fill and the drain of the
+pipeline, measured by the testbench as ``stripe_overhead_cycles``.
+
+Registers
+---------
+
+The registers are 32 bits wide at word addresses. Reads of unmapped
+addresses return 0 and writes to them are ignored. Every transfer completes
+without wait states with an OKAY response. A write updates only the byte
+lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select.
+
+======= ========= ====== ===========================================================
+offset  name      access fields
+======= ========= ====== ===========================================================
+0x000   ID        RO     [31:0] 0x4F46_4531
+0x004   CTRL      WO     [0] START: writing 1 requests a pass; reads 0
+0x008   STATUS    RO/W1C [0] BUSY (RO); [1] DONE; [2] ABORTED; [3] START_IGNORED;
+                         [4] FRAME1_ERROR; [5] FRAME2_ERROR
+0x00C   PASS      RW     [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
+0x010   SIZE      RW     [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
+0x014   SHIFT     RW     [4:0] BUILD_SHIFT
+0x018   LAMBDA    RW     [23:0] determinant constant
+======= ========= ====== ===========================================================
+
+All RW fields reset to 0. LEVEL has no effect on the block and is kept for the
+driver. The sticky STATUS bits [5:1] clear when 1 is written to them.
+
+=============== ==================================================================
+bit             set when
+=============== ==================================================================
+BUSY            from the cycle after an accepted START until the pass has ended and
+                the core's idle has returned; also while the core is held in reset
+DONE            BUSY falls after a pass that ran to its end
+ABORTED         BUSY falls after a pass that a core reset ended, or after a request
+                that the core acknowledged without starting
+START_IGNORED   START is written while BUSY is 1, or with WIDTH or HEIGHT 0
+FRAME1_ERROR    the frame-1 stream had a framing error in the last pass
+FRAME2_ERROR    the frame-2 stream had a framing error in the last pass
+=============== ==================================================================
+
+The framing bits follow flags that the core clears at the start of each pass,
+so they set during or after the pass in which the error occurred.
+
+Programming
+-----------
+
+A pass is started by writing PASS, SIZE, SHIFT and LAMBDA, then 1 to CTRL,
+and waiting for BUSY to fall. The core copies the configuration at START, so
+writes to the configuration registers during a pass take effect at the next
+pass. A STATUS read in the cycle after the START write already shows BUSY.
+
+Resets
+------
+
+``rst_n`` is asynchronous to ``clk``. It is synchronized for assertion and
+release, so the block's stream outputs change only at a ``clk`` edge, two to
+three cycles after ``rst_n`` changes. ``ahb_hresetn`` is asserted at any time
+and released synchronously to ``hclk``. It must be held for at least four
+``hclk`` cycles.
+
+================================ ====================================================
+event                            outcome
+================================ ====================================================
+``rst_n`` alone, idle            the core stays idle; registers unchanged
+``rst_n`` alone, during a pass   the pass is aborted, every pipeline emptied, the
+                                 window and line buffers invalidated; no stream
+                                 accepts or offers a beat until a new pass starts;
+                                 BUSY stays 1 while the core is in reset and then
+                                 falls with ABORTED set
+``rst_n`` alone, request open    the core acknowledges the request after its reset
+                                 without starting a pass; ABORTED is set
+``ahb_hresetn`` alone, idle      registers return to their reset values
+``ahb_hresetn`` alone, pass      registers return to their reset values; the core
+running                          finishes the pass with the configuration it copied;
+                                 BUSY stays 1 until the pass ends
+``ahb_hresetn`` alone, before    a request that the core has not yet acknowledged is
+acknowledge                      withdrawn; the core either started the pass, and
+                                 BUSY stays 1 until it ends, or never saw it, and
+                                 BUSY falls
+both                             the block returns to its reset state
+================================ ====================================================
+
+An AHB-Lite transfer whose address phase falls in the first ``hclk`` cycle
+after ``ahb_hresetn`` is released is taken normally. A pass may be started in
+the first ``hclk`` cycle after the core's reset has ended as seen by BUSY.
+
+Contention
+----------
+
+================================== =====================================================
+requests that meet                 outcome
+================================== =====================================================
+START while BUSY                   ignored; START_IGNORED set; the running pass is
+                                   unaffected
+write to PASS, SIZE, SHIFT or      takes effect at the next START
+LAMBDA during a pass
+W1C write to STATUS in the cycle   the set wins: the bit reads 1 afterwards
+an event sets the same bit
+frame-2 fill against gather reads  a window row is written only when no pixel in flight
+                                   or waiting can read the row it replaces; the fill
+                                   stalls the frame-2 stream until then
+frame-1 and frame-2 beats          independent; a pixel waits for its window rows, and
+                                   the fill waits for the release of old rows
+framing error                      flagged; the pass continues by count, so a short
+                                   stripe consumes the next stripe's beats
+``m_axis_out_tready`` low          the result stream holds its beat; the core stops
+                                   after the output buffer fills, and the input
+                                   streams stop after their skid buffers fill
+================================== =====================================================

@@ -1,0 +1,71 @@
+# Sealskin-OFE: the specification's targets for the flat block.
+kind = "block"
+kit = "asap7"
+cells = 104000          # ceiling: twice the 52,000-cell estimate
+
+[limits]
+ir_drop_pct = 3.0       # static drop per rail; the block is the only level
+
+[routing]
+top_layer = "M7"        # M8 and M9 belong to the SoC grid
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeram7_64x256 = 4.0
+
+# clocks, by mode: clk 1.125 GHz at SS 0.63 V 100 C; hclk 400 MHz, asynchronous; scan shift at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["func"]
+period_ns = 2.5
+uncertainty_ns = [0.008, 0.075]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "hclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.075]
+
+# stream ports on the south edge, timed against clk; the DMA abuts that edge
+[[timing.port]]
+name = "s_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.400]
+
+# AHB-Lite slave on the west edge, timed against hclk; the bridge sits across the subsystem
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# throughput: one pixel per cycle in every pass
+[[goal]]
+figure = "bench_pixels_per_kcycle"
+min = 1000
+
+# a full-resolution 1080p flow pass: 40 stripes of 52 input columns by 1080 rows, plus each stripe's fill and drain
+[[goal]]
+figure = "hd_flow_pass_cycles"
+value = "40 * (52 * 1080 + bench_stripe_overhead_cycles)"
+max = 2300000
