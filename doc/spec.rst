@@ -26,7 +26,9 @@ stripes of 48 output columns, from west to east. The number of stripes is
 output columns. Every stripe also carries two halo columns on each side, so
 a stripe row has ``c = w + 4`` input pixels, 52 for a full stripe. Stripe
 ``s`` covers image columns ``48 s - 2`` to ``48 s + w + 1``. The DMA
-replicates border pixels for columns outside the image.
+replicates the border pixels (whole frame-1 beats in a flow pass) for halo
+columns outside the image, and frame-2 rows and columns outside the image
+likewise.
 
 Within a stripe the frame-1 stream carries ``HEIGHT`` rows of ``c`` beats,
 row by row from the top, each row from west to east. Stripe column ``x``
@@ -114,7 +116,8 @@ prior flow ``(dx, dy)`` at this level's scale and the stripe offset
 ``(ox, oy)``. The gather samples frame 2 at the prior flow, relative to the
 offset and clamped to the window's reach:
 
-* ``ex = clamp(dx - 64 ox, -384, 383)`` and ``ey = clamp(dy - 64 oy, -384, 383)``
+* ``ex = clamp(dx - 64 ox, -384, 383)`` and ``ey = clamp(dy - 64 oy, -384, 383)``,
+  where the difference needs 18 bits before the clamp
 * window column ``u = x + 6 + (ex >>> 6)``, fraction ``fx = ex & 63``
 * window row ``j = y + 6 + (ey >>> 6)``, fraction ``fy = ey & 63``
 
@@ -177,14 +180,17 @@ The five fields ``g11``, ``g12``, ``g22``, ``f1`` and ``f2`` are averaged
 over a separable binomial window of ``AVG_TAPS`` taps, 5 as built
 (weights 1, 4, 6, 4, 1) or 3 (weights 1, 2, 1). The vertical pass runs first,
 with rows clamped as above, then the horizontal pass over stripe columns
-``x - 2`` to ``x + 2``. For the output column ``x`` (2 to ``w + 1``) the sum
-``T`` of weight times field is narrowed to two more fraction bits than the
-input:
+``x - 2`` to ``x + 2`` (``x - 1`` to ``x + 1`` and rows ``y - 1`` to ``y + 1``
+for 3 taps). For the output column ``x`` (2 to ``w + 1``) the full
+two-dimensional sum ``T`` of weight times field is narrowed once, to two more
+fraction bits than the input. The vertical sums are kept at full width:
 
 * 5 taps: ``rs(T, 6, n)``; 3 taps: ``rs(T, 2, n)``
 * ``n`` is 14 for ``g11``, ``g12``, ``g22`` and 16 for ``f1``, ``f2``
 
 The results are written ``G11a``, ``G12a``, ``G22a``, ``h1a`` and ``h2a``.
+Their saturation cannot trigger, since the largest sums fit, but the same
+narrowing function is used.
 
 Solve
 -----
@@ -199,20 +205,25 @@ If ``det <= 0`` both relative results are zero. Otherwise the reciprocal of
 ``det`` is taken by normalisation, a 128-entry table and one Newton-Raphson
 step:
 
-1. ``e = floor(log2(det))`` (``det`` is below ``2^27``, so ``e <= 26``).
-2. ``m = det << (27 - e)``, so ``2^27 <= m < 2^28``.
+1. ``k = floor(log2(det))`` (``det`` is below ``2^27``, so ``k <= 26``).
+2. ``m = det << (27 - k)``, so ``2^27 <= m < 2^28``.
 3. ``i = (m >> 20) & 127`` and ``r0 = T(i)``, with
    ``T(i) = floor((2^19 + 257 + 2 i) / (2 (257 + 2 i)))``, which is
-   ``2^18 / (257 + 2 i)`` rounded half up (510 to 1020).
+   ``2^18 / (257 + 2 i)`` rounded half up (513 to 1020).
 4. ``p = (m >> 11) r0`` and ``d = 2^27 - p``.
-5. ``R = (r0 (d >> 10)) >> 10``, about ``2^(16 + e) / det``.
-6. ``qx = rs(nx R, 10 + e, 16)`` and ``qy = rs(ny R, 10 + e, 16)``.
+5. ``R = (r0 (d >> 10)) >> 10``, about ``2^(16 + k) / det``.
+6. ``qx = rs(nx R, 10 + k, 16)`` and ``qy = rs(ny R, 10 + k, 16)``.
 
-The results are ``dx' = sat16(qx + 64 ox)`` and ``dy' = sat16(qy + 64 oy)``,
-with the offset of the stripe that the pixel belongs to. The table's
-relative error is below ``2^-9`` and the Newton step squares it, so the
-quotient is within about one output step of ``64 nx / det`` over the range
-that the build allows.
+The results are ``dx' = rs(qx + 64 ox, 0, 16)`` and
+``dy' = rs(qy + 64 oy, 0, 16)``, with the offset of the stripe that the pixel
+belongs to. The table's relative error is below ``2^-9`` and the Newton step
+squares it. The reciprocal is within ``2^-14`` of ``2^(16 + k) / det``, and
+the quotient within two output steps of ``64 nx / det``.
+
+A matrix term saturated by the build can make ``det`` negative although the
+true matrix is positive definite. Such a pixel returns its stripe offset.
+``BUILD_SHIFT`` must therefore be chosen so that the build rarely saturates;
+the driver derives it from the contrast of the level.
 
 Clocks and resets
 -----------------
