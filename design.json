@@ -24,28 +24,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "ofe_tb",
-    "files": ["tb/ofe_tb.sv"],
+    "files": [
+      "tb/ofe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=registers"]
+    "plusargs": [
+      "+test=exp_narrow +seed=1",
+      "+test=flow_basic +seed=2",
+      "+test=flow_reach +seed=3",
+      "+test=flow_tiny +seed=4",
+      "+test=flow_sat +seed=5",
+      "+test=framing +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ahb_reset +seed=8",
+      "+test=registers +seed=9",
+      "+test=control +seed=10",
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/ofe_model.py",
-  "macros": ["fakeregfile_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/sealskin_ofe_func.sdc"]},
-  "goal": {"figure": "bench_pixels_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "A High-Performance FPGA Implementation of Farneback Optical Flow Algorithm with Vivado High Level Synthesis",
-    "Software and hardware co-implementation of optical flow on Zynq"
-  ]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sealskin_ofe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A High-Performance FPGA Implementation of Farneback Optical Flow Algorithm with Vivado High Level Synthesis",
+      "Software and hardware co-implementation of optical flow on Zynq"
+    ]
+  }
 }

@@ -156,6 +156,10 @@ FRAME2_ERROR    the frame-2 stream had a framing error in the last pass
 The framing bits follow flags that the core clears at the start of each pass,
 so they set during or after the pass in which the error occurred.
 
+DONE and ABORTED refer to a pass started since the last register reset. A
+pass that was already running when ``ahb_hresetn`` was asserted ends with
+BUSY falling and sets neither bit.
+
 Programming
 -----------
 
