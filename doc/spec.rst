@@ -177,8 +177,11 @@ Averaging
 ---------
 
 The five fields ``g11``, ``g12``, ``g22``, ``f1`` and ``f2`` are averaged
-over a separable binomial window of ``AVG_TAPS`` taps, 5 as built
-(weights 1, 4, 6, 4, 1) or 3 (weights 1, 2, 1). The vertical pass runs first,
+over a separable binomial window of ``AVG_TAPS`` taps, 3 as built
+(weights 1, 2, 1) or 5 (weights 1, 4, 6, 4, 1). The first synthesis gave
+74,067 cells with 5 taps and 71,827 with 3, so 3 taps came nearer the
+planned 52,000 cells and were chosen. Throughput does not depend on the
+choice. The vertical pass runs first,
 with rows clamped as above, then the horizontal pass over stripe columns
 ``x - 2`` to ``x + 2`` (``x - 1`` to ``x + 1`` and rows ``y - 1`` to ``y + 1``
 for 3 taps). For the output column ``x`` (2 to ``w + 1``) the full

@@ -10,6 +10,9 @@ K2 = (4, 4, 0, 4, 4)
 AVERAGE_WEIGHTS = {5: (1, 4, 6, 4, 1), 3: (1, 2, 1)}
 AVERAGE_SHIFT = {5: 6, 3: 2}
 
+# the size parameter as built: three taps came nearest the planned cell count
+AVG_TAPS = 3
+
 
 # narrowing
 
@@ -193,7 +196,9 @@ def record(probe, key, *values):
 
 # flow pass, one stripe
 
-def flow_stripe(pixels, window, height, shift, lam, taps=5, probe=None):
+def flow_stripe(pixels, window, height, shift, lam, taps=None, probe=None):
+    if taps is None:
+        taps = AVG_TAPS
     # every pixel is a decoded frame-1 beat (c1, dx, dy, ox, oy)
     c = len(pixels[0])
     fields = []
@@ -328,7 +333,9 @@ def run_expansion(cur, width, height):
     return out
 
 
-def run_flow(cur, ref, width, height, shift, lam, taps=5, probe=None):
+def run_flow(cur, ref, width, height, shift, lam, taps=None, probe=None):
+    if taps is None:
+        taps = AVG_TAPS
     out = []
     position = 0
     window_position = 0

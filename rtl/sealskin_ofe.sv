@@ -1,5 +1,5 @@
 module sealskin_ofe #(
-  parameter int AVG_TAPS = 5
+  parameter int AVG_TAPS = 3
 ) (
   input  logic         clk,
   input  logic         rst_n,
