@@ -1,0 +1,55 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+THREADS ?= 8
+FLOW_DIR ?= build/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+DESIGN_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(wildcard rtl/*.sv))
+export THREADS FLOW_DIR DESIGN_FILES
+
+STAMPS := $(FLOW_DIR)/stamps
+LOGS := $(FLOW_DIR)/logs
+OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+
+.PHONY: synth floorplan pdn place ci-flow check-floorplan clean-flow FORCE
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+place: $(FLOW_DIR)/place.odb
+
+# stage inputs, hashed by content so that a stage reruns only when one of them changes
+$(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl doc/interface.rst $(FLOW_DIR)/synth.v FORCE
+$(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
+$(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/pdn.odb FORCE
+
+$(STAMPS)/%.sum:
+	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+$(FLOW_DIR)/synth.v: $(STAMPS)/synth.sum
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
+
+$(FLOW_DIR)/floorplan.odb: $(STAMPS)/floorplan.sum
+	$(OPENROAD_RUN) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || { tail -20 $(LOGS)/floorplan.log; exit 1; }
+
+$(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
+	$(OPENROAD_RUN) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || { tail -20 $(LOGS)/pdn.log; exit 1; }
+
+$(FLOW_DIR)/place.odb: $(STAMPS)/place.sum
+	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+
+# ci: the flow through placement, both modes' constraints on the placed design, then the floorplan targets
+ci-flow: $(FLOW_DIR)/place.odb
+	MODE=shift $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
+	MODE=func $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_func.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|note|check_floorplan)'; exit $${PIPESTATUS[0]}
+
+clean-flow:
+	rm -rf $(FLOW_DIR)
