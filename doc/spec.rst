@@ -327,8 +327,8 @@ G2      bank addresses at the macros' read ports, fractions registered
 G3      macro read, macro select by row bit 3, registered per bank
 G4      crossbar from the four banks into the four corners, registered
 G5      horizontal interpolation ``a0``, ``a1``
-G6      vertical interpolation ``v``
-G7      round and saturate, written into the queue
+G6      vertical interpolation ``v``, registered as a sum and a carry
+G7      final add of ``v``, round and saturate, written into the queue
 ======= =====================================================================
 
 The pixel's coefficients ``c1``, its relative sample and its stripe column

@@ -130,7 +130,7 @@ module ofe_gather (
   logic [59:0]        g5_corner10;
   logic [59:0]        g5_corner01;
   logic [59:0]        g5_corner11;
-  logic [5:0]         g5_fraction_x;
+  logic [5:0]         g5_fraction_x [5];
   logic [5:0]         g5_fraction_y;
   logic [59:0]        g5_c1;
   logic signed [9:0]  g5_ex;
@@ -425,11 +425,19 @@ module ofe_gather (
     g5_corner10 <= g4_bank[{g4_row_odd, ~g4_column_odd}];
     g5_corner01 <= g4_bank[{~g4_row_odd, g4_column_odd}];
     g5_corner11 <= g4_bank[{~g4_row_odd, ~g4_column_odd}];
-    g5_fraction_x <= g4_fraction_x;
     g5_fraction_y <= g4_fraction_y;
     g5_c1 <= g4_c1;
     g5_ex <= g4_ex;
     g5_ey <= g4_ey;
+  end
+
+  // one copy of the horizontal fraction per coefficient, kept apart so that
+  // synthesis does not merge them back into one high-fanout flop
+  for (genvar k = 0; k < 5; k++) begin : g_fraction_x
+    (* keep *)
+    always_ff @(posedge g5_clock) begin
+      g5_fraction_x[k] <= g4_fraction_x;
+    end
   end
 
   // g5 to g7 interpolation

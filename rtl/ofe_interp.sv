@@ -8,25 +8,13 @@ module ofe_interp (
   input  logic [59:0] corner10,
   input  logic [59:0] corner01,
   input  logic [59:0] corner11,
-  input  logic [5:0]  fraction_x,
+  input  logic [5:0]  fraction_x [5],
   input  logic [5:0]  fraction_y,
   output logic [59:0] c2
 );
 
   logic               g6_clock;
   logic               g7_clock;
-
-  logic signed [17:0] top_term [5][7];
-  logic signed [17:0] bottom_term [5][7];
-  logic signed [17:0] top_sum [5];
-  logic signed [17:0] bottom_sum [5];
-  logic signed [17:0] a0 [5];
-  logic signed [17:0] a1 [5];
-  logic [5:0]         g6_fraction_y;
-
-  logic signed [23:0] term [5][7];
-  logic signed [23:0] sum [5];
-  logic signed [23:0] v [5];
 
   ofe_clock_gate u_g6_gate (
     .clk         (clk),
@@ -44,54 +32,93 @@ module ofe_interp (
 
   // (64 - f) p + f q is summed as p plus six terms that take q where the bit of f is set
   // and p elsewhere, so that no subtraction runs ahead of the adder tree
+  for (genvar k = 0; k < 5; k++) begin : g_coefficient
+    logic signed [11:0] p00;
+    logic signed [11:0] p10;
+    logic signed [11:0] p01;
+    logic signed [11:0] p11;
+    logic signed [17:0] top_term [7];
+    logic signed [17:0] bottom_term [7];
+    logic signed [17:0] a0;
+    logic signed [17:0] a1;
+    logic [5:0]         fraction_y_q;
+    logic [23:0]        term [7];
+    logic [23:0]        level1 [5];
+    logic [23:0]        level2 [4];
+    logic [23:0]        level3 [3];
+    logic [23:0]        sum;
+    logic [23:0]        carry;
+    logic [23:0]        sum_q;
+    logic [23:0]        carry_q;
+    logic signed [23:0] v;
 
-  // g5 horizontal
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    assign p00 = corner00[12*k +: 12];
+    assign p10 = corner10[12*k +: 12];
+    assign p01 = corner01[12*k +: 12];
+    assign p11 = corner11[12*k +: 12];
+
+    // g5 horizontal
+    always_comb begin
       for (int i = 0; i < 6; i++) begin
-        top_term[k][i] = fraction_x[i] ? (18'($signed(corner10[12*k +: 12])) <<< i) : (18'($signed(corner00[12*k +: 12])) <<< i);
-        bottom_term[k][i] = fraction_x[i] ? (18'($signed(corner11[12*k +: 12])) <<< i) : (18'($signed(corner01[12*k +: 12])) <<< i);
+        top_term[i] = fraction_x[k][i] ? (18'(p10) <<< i) : (18'(p00) <<< i);
+        bottom_term[i] = fraction_x[k][i] ? (18'(p11) <<< i) : (18'(p01) <<< i);
       end
-      top_term[k][6] = 18'($signed(corner00[12*k +: 12]));
-      bottom_term[k][6] = 18'($signed(corner01[12*k +: 12]));
-      top_sum[k] = top_term[k][0] + top_term[k][1] + top_term[k][2] + top_term[k][3] + top_term[k][4] + top_term[k][5] + top_term[k][6];
-      bottom_sum[k] = bottom_term[k][0] + bottom_term[k][1] + bottom_term[k][2] + bottom_term[k][3] + bottom_term[k][4] + bottom_term[k][5] + bottom_term[k][6];
+      top_term[6] = 18'(p00);
+      bottom_term[6] = 18'(p01);
     end
-  end
 
-  always_ff @(posedge g6_clock) begin
-    for (int k = 0; k < 5; k++) begin
-      a0[k] <= top_sum[k];
-      a1[k] <= bottom_sum[k];
+    always_ff @(posedge g6_clock) begin
+      a0 <= top_term[0] + top_term[1] + top_term[2] + top_term[3] + top_term[4] + top_term[5] + top_term[6];
+      a1 <= bottom_term[0] + bottom_term[1] + bottom_term[2] + bottom_term[3] + bottom_term[4] + bottom_term[5] + bottom_term[6];
     end
-    g6_fraction_y <= fraction_y;
-  end
 
-  // g6 vertical
-  always_comb begin
-    for (int k = 0; k < 5; k++) begin
+    // one copy of the vertical fraction per coefficient, kept apart so that
+    // synthesis does not merge them back into one high-fanout flop
+    (* keep *)
+    always_ff @(posedge g6_clock) begin
+      fraction_y_q <= fraction_y;
+    end
+
+    // g6 vertical, left in carry-save form
+    always_comb begin
       for (int i = 0; i < 6; i++) begin
-        term[k][i] = g6_fraction_y[i] ? (24'(a1[k]) <<< i) : (24'(a0[k]) <<< i);
+        term[i] = fraction_y_q[i] ? (24'(a1) << i) : (24'(a0) << i);
       end
-      term[k][6] = 24'(a0[k]);
-      sum[k] = term[k][0] + term[k][1] + term[k][2] + term[k][3] + term[k][4] + term[k][5] + term[k][6];
+      term[6] = 24'(a0);
     end
-  end
 
-  always_ff @(posedge g7_clock) begin
-    for (int k = 0; k < 5; k++) begin
-      v[k] <= sum[k];
+    assign level1[0] = term[0] ^ term[1] ^ term[2];
+    assign level1[1] = ((term[0] & term[1]) | (term[0] & term[2]) | (term[1] & term[2])) << 1;
+    assign level1[2] = term[3] ^ term[4] ^ term[5];
+    assign level1[3] = ((term[3] & term[4]) | (term[3] & term[5]) | (term[4] & term[5])) << 1;
+    assign level1[4] = term[6];
+
+    assign level2[0] = level1[0] ^ level1[1] ^ level1[2];
+    assign level2[1] = ((level1[0] & level1[1]) | (level1[0] & level1[2]) | (level1[1] & level1[2])) << 1;
+    assign level2[2] = level1[3];
+    assign level2[3] = level1[4];
+
+    assign level3[0] = level2[0] ^ level2[1] ^ level2[2];
+    assign level3[1] = ((level2[0] & level2[1]) | (level2[0] & level2[2]) | (level2[1] & level2[2])) << 1;
+    assign level3[2] = level2[3];
+
+    assign sum = level3[0] ^ level3[1] ^ level3[2];
+    assign carry = ((level3[0] & level3[1]) | (level3[0] & level3[2]) | (level3[1] & level3[2])) << 1;
+
+    always_ff @(posedge g7_clock) begin
+      sum_q <= sum;
+      carry_q <= carry;
     end
-  end
 
-  // g7 round and saturate
-  for (genvar k = 0; k < 5; k++) begin : g_round
+    // g7 final add, round and saturate
+    assign v = sum_q + carry_q;
+
     ofe_round_sat #(
       .IN_W    (24),
       .OUT_W   (12),
       .SHIFT_W (4)
     ) u_round (
-      .value  (v[k]),
+      .value  (v),
       .shift  (4'd12),
       .result (c2[12*k +: 12])
     );

@@ -13,6 +13,7 @@ module ofe_round_sat #(
   logic        [SHIFT_W-1:0] amount;
   logic signed [EXT_W-1:0]   extended;
   logic signed [EXT_W-1:0]   floor_value;
+  logic        [OUT_W-1:0]   floor_next;
   logic        [EXT_W:0]     half_window;
   logic        [EXT_W-1:0]   below_half;
   logic                      negative;
@@ -32,8 +33,9 @@ module ofe_round_sat #(
     end
   end
 
-  // round as floor plus a round-up bit, so the only carry chain is the OUT_W-bit
-  // increment at the end. a bias adder over the full input width does not close.
+  // round as floor plus a round-up bit. the increment starts from the floor alone and
+  // the round-up bit only selects it, so the sticky or-tree stays off the carry chain.
+  // a bias adder over the full input width does not close.
   assign negative = value[IN_W-1];
   assign extended = {negative, value};
   assign floor_value = extended >>> amount;
@@ -47,14 +49,17 @@ module ofe_round_sat #(
   assign high_zero = (floor_value[EXT_W-1:OUT_W-1] == '0);
   assign high_ones = (floor_value[EXT_W-1:OUT_W-1] == '1);
   assign at_max = high_zero & (floor_value[OUT_W-2:0] == '1);
+  assign floor_next = floor_value[OUT_W-1:0] + 1'b1;
 
   always_comb begin
     if (!negative && (!high_zero || (at_max && round_up))) begin
       result = {1'b0, {(OUT_W-1){1'b1}}};
     end else if (negative && !high_ones) begin
       result = {1'b1, {(OUT_W-1){1'b0}}};
+    end else if (round_up) begin
+      result = floor_next;
     end else begin
-      result = floor_value[OUT_W-1:0] + OUT_W'(round_up);
+      result = floor_value[OUT_W-1:0];
     end
   end
 
