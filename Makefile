@@ -12,18 +12,20 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-.PHONY: synth floorplan pdn place ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn place resize ci-flow check-floorplan clean-flow model-check signoff-function signoff-early ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+resize: $(FLOW_DIR)/resize.odb
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl doc/interface.rst $(FLOW_DIR)/synth.v FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/pdn.odb FORCE
+$(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/place.odb FORCE
 
 $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
@@ -42,6 +44,9 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 $(FLOW_DIR)/place.odb: $(STAMPS)/place.sum
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 
+$(FLOW_DIR)/resize.odb: $(STAMPS)/resize.sum
+	$(OPENROAD_RUN) flow/resize.tcl > $(LOGS)/resize.log 2>&1 || { tail -20 $(LOGS)/resize.log; exit 1; }
+
 # ci: the flow through placement, both modes' constraints on the placed design, then the floorplan targets
 ci-flow: $(FLOW_DIR)/place.odb
 	MODE=shift $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
@@ -53,3 +58,20 @@ check-floorplan:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# reference model and cases
+model-check:
+	python3 model/test_model.py
+	rm -rf $(FLOW_DIR)/cases
+	python3 model/gen_cases.py $(FLOW_DIR)/cases > /dev/null
+	diff -r tests/cases $(FLOW_DIR)/cases
+
+# sign-off groups that need only the sources
+signoff-function:
+	signoff run signoff/sealskin_ofe.toml --only lock,design,bench,goals,mutants -j $(THREADS) --out build/signoff/function
+
+# constraints and taps of the placed design
+signoff-early: $(FLOW_DIR)/place.odb
+	signoff run signoff/sealskin_ofe.toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff/early
+
+ci: model-check signoff-function ci-flow signoff-early

@@ -394,6 +394,11 @@ value, which gives the clamped window above. The macro's read data holds
 from a read to the next read, so a stall between the read and the write
 loses nothing.
 
+A narrow last stripe can have an odd number of columns. The write of a row's
+last column and the read of the next row's column 0 would then meet in the
+even macro in one cycle, so column 0's word is kept in flip-flops instead of
+the macro.
+
 In a flow pass the word holds the five fields (64 bits a row). In an
 expansion pass it holds luma (8 bits a row), and the averaging unit passes
 the five vertical luma taps to the expansion unit.
@@ -436,6 +441,30 @@ The output buffer holds three beats, the first of which is the output
 register on the pins. ``m_axis_out_tready`` is the only stream input without
 a pin register: it decides in the same cycle whether the beat on the pins
 has left and loads the output register.
+
+Frame budget
+------------
+
+The testbench measures the stripe overhead of a flow pass, from the first
+input beat to the last result beat less the frame-1 beats, at 496 cycles a
+stripe (``stripe_overhead_cycles``). Most of it is the window fill of 13 rows
+of 32 beats before a stripe's first pixel, plus the 9-cycle release of the
+previous stripe. A flow pass then costs ``S (c HEIGHT + 496)`` cycles:
+
+========= =========== ======== ===============
+level     image       stripes  cycles a pass
+========= =========== ======== ===============
+0         1920 x 1080 40       2,266,240
+1         960 x 540   20       571,520
+2         480 x 270   10       145,360
+all                            2,983,120
+========= =========== ======== ===============
+
+A 1080p60 frame at 1.125 GHz has 18,750,000 cycles. The expansion passes of
+the new frame at the three levels take no more than one flow iteration over
+the three levels, since their overhead is the drain alone. That leaves
+15.77 million cycles, or five warp-solve iterations at every level with
+about 0.85 million cycles to spare.
 
 Physical plan
 -------------

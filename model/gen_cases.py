@@ -9,6 +9,10 @@ import ofe_model as ofe
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, 'tests', 'cases')
 
+# another folder, for a check that the committed cases are current
+if len(sys.argv) > 1:
+    CASES = os.path.abspath(sys.argv[1])
+
 
 # synthetic images
 

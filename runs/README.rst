@@ -1,0 +1,62 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is setup at
+the slow corner (SS, 0.63 V, 100 C) with the functional constraints, 5%
+on-chip variation and 25 ps of clock uncertainty, ideal clocks and placement
+parasitics unless the stage says otherwise. Hold, overflow and DRC columns
+stay empty until the clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - clk WNS (ps)
+     - clk TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - area, cells and macros (um2)
+     - record
+   * - R1
+     - 57e6ad8
+     - synthesis
+     - n/a
+     - n/a
+     -
+     -
+     -
+     - 14,900
+     - `r1_first_synthesis.rst`
+   * - R2
+     - 57e6ad8
+     - global placement
+     - -400.1
+     - -233.7
+     -
+     - 0.47% of tiles (placer estimate)
+     -
+     - 14,900, before scan
+     - `r2_first_placement.rst`
+   * - R3
+     - 57e6ad8
+     - synthesis, ideal wires
+     - -17.8
+     - -0.05
+     -
+     -
+     -
+     - 15,100
+     - `r2_first_placement.rst`
+   * - R4
+     - d553e51
+     - global placement
+     - -148.9
+     - -32.4
+     -
+     - 0.47% of tiles (placer estimate)
+     -
+     - 15,551, with scan flip-flops
+     - `r4_delay_mapping.rst`
