@@ -54,7 +54,7 @@ ci-flow: $(FLOW_DIR)/place.odb
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
-	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|note|check_floorplan)'; exit $${PIPESTATUS[0]}
+	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|open|note|check_floorplan)'; exit $${PIPESTATUS[0]}
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -60,3 +60,23 @@ stay empty until the clock tree and routing exist.
      -
      - 15,551, with scan flip-flops
      - `r4_delay_mapping.rst`
+   * - R5
+     - 6f7f61d
+     - global placement
+     - -32.0
+     - -1.54
+     -
+     -
+     -
+     - 14,497, with scan flip-flops
+     - `r5_carry_save.rst`
+   * - R6
+     - 6f7f61d
+     - timing repair after placement
+     - +8.8
+     - 0
+     -
+     -
+     -
+     - about 14,500
+     - `r5_carry_save.rst`

@@ -9,10 +9,24 @@ if {[info exists ::env(CHECK_FLOORPLAN_DB)]} {
   set floorplan_path $::env(CHECK_FLOORPLAN_DB)
 }
 
+# a miss listed in signoff/pending under its key is reported as open, not passed
+set pending {}
+if {[file exists signoff/pending]} {
+  set channel [open signoff/pending]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\s*([^\s#:]+)\s} $line -> key]} {
+      lappend pending $key
+    }
+  }
+  close $channel
+}
+
 set failures 0
-proc judge {ok message} {
+proc judge {ok message {key {}}} {
   if {$ok} {
     puts "ok    $message"
+  } elseif {$key ne {} && $key in $::pending} {
+    puts "open  $message (pending: $key)"
   } else {
     puts "FAIL  $message"
     incr ::failures
@@ -327,8 +341,25 @@ if {$stitched} {
   judge [expr {$longest - $shortest <= $scan_balance * $longest}] "chain lengths $shortest to $longest, within [expr {$scan_balance * 100}]%"
   judge [expr {[tcl::mathop::+ {*}$lengths] == [llength $flops]}] "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] scan flops"
 } else {
-  puts "note  scan chains are not stitched yet, so count and balance are not judged"
+  judge 0 "$scan_chain_count scan chains stitched from scan_in" scan_chains
 }
+
+# clock gating: a flop counts as gated when its clock comes from an integrated clock gate
+set gated 0
+foreach flop $flops {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^ICG} [[[$iterm getInst] getMaster] getName]]} {
+      incr gated
+      break
+    }
+  }
+}
+set gated_pct [expr {100.0 * $gated / max(1, [llength $flops])}]
+judge [expr {$gated_pct >= 90.0}] [format "%.1f%% of flops behind clock gates (at least 90%%)" $gated_pct]
 
 if {$failures} {
   puts "check_floorplan: $failures failed on $placed_path"

@@ -18,10 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-STATUS_TABLE
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | placed: WNS +8.8 ps after timing repair (-32.0 ps before); ideal clocks | R6, 6f7f61d |
+| hclk | 2.5 ns, 75 ps uncertainty | placed: WNS +611.9 ps | R5, 6f7f61d |
+| hold | closes at FF, 8 ps | not run (no clock tree yet) | |
+| cells | about 52,000 (ceiling 104,000) | 60,730 after synthesis | R5, 6f7f61d |
+| SLVT share | at most 32% | 0% | R6, 6f7f61d |
+| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench, 6f7f61d |
+| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench, 6f7f61d |
+| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench, 6f7f61d |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um, 46.99% | R5, 6f7f61d |
+| pins | streams south in the DMA's order, the rest west | held by `scripts/check_floorplan.tcl` | R5, 6f7f61d |
+| layers | signals M1 to M7, supply pins on M7 | supply pins on M7; signals not routed yet | R5, 6f7f61d |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R5, 6f7f61d |
+| scan | 16 chains within 10% | scan flip-flops in place, chains not stitched (open) | R5, 6f7f61d |
+| window read nets | under 120 um routed | not measured (not routed) | |
+| static IR drop | 3% per rail | not run | |
+| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` pass; the layout checks have not run | CI, 6f7f61d |
 
-The design is **not signed off**. Open items are listed in `signoff/pending`
-and below.
+The design is **not signed off**. It is placed with timing met at placement
+and the clock tree, routing, GDS and the
+layout and deck checks of sign-off have not run yet. Open items are listed
+in `signoff/pending` and below.
+
+Open items:
+
+- clock tree, hold at the fast corner, routing, antennas, fill, GDS and the
+  hand-off views (LEF, Liberty, SPEF)
+- scan chain stitching (16 chains) and the scan shift simulation
+- static IR drop with the SoC's M8 crossings as sources
+- window read-net length and the gather latency on the routed netlist
+- coverage in CI (from RTL freeze on)
+- the mutants that survive (listed by `signoff run --only mutants`); each
+  needs a better test
 
 ## Layout of the repository
 
