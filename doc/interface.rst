@@ -115,6 +115,10 @@ accepts no beat, whatever the DMA presents.
 Throughput is one frame-1 beat per cycle while every stream is ready. Each
 stripe adds a fixed overhead for the window fill and the drain of the
 pipeline, measured by the testbench as ``stripe_overhead_cycles``.
+In an expansion pass the overhead is the drain alone. While every stream is
+ready, the first frame-1 beat of a stripe is taken 105 cycles after the last
+beat of the previous stripe, which leaves one cycle for each of the 104
+entries of the two drain rows.
 
 Registers
 ---------

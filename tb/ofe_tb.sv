@@ -8,6 +8,9 @@ module ofe_tb;
   localparam real HCLK_HALF_NS = 1.25;
   localparam real HCLK_DRIVE_NS = 0.5;
   localparam real WATCHDOG_NS = 80000.0;
+  localparam int FILL_ROWS = 13;
+  localparam int WINDOW_ROWS = 16;
+  localparam int EXPANSION_STRIPE_GAP = 105;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -91,6 +94,8 @@ module ofe_tb;
   logic [5:0] cur_stripe [MAX_BEATS];
   logic [5:0] ref_stripe [MAX_BEATS];
   logic [5:0] out_stripe [MAX_BEATS];
+  int cur_start [MAX_STRIPES];
+  int ref_start [MAX_STRIPES];
   string case_name = "";
   logic [31:0] cfg_pass = 0;
   logic [31:0] cfg_size = 0;
@@ -109,6 +114,7 @@ module ofe_tb;
   bit no_traffic = 0;
   bit armed = 0;
   bit stalls = 0;
+  bit ahead = 0;
   int gap_percent = 15;
   int ready_percent = 25;
   int cur_index = 0;
@@ -266,6 +272,8 @@ module ofe_tb;
     index = 0;
     for (int s = 0; s < stripe_count; s++) begin
       beats = (output_columns(s) + 4) * height;
+      cur_start[s] = index;
+      ref_start[s] = flow ? s * 32 * (height + 12) : 0;
       for (int b = 0; b < beats; b++) begin
         cur_mark[index] = {b == beats - 1, b == 0};
         cur_stripe[index] = 6'(s);
@@ -342,13 +350,28 @@ module ofe_tb;
     return data;
   endfunction
 
+  // frame-2 fills the whole window ahead of frame-1 and pauses with junk on tdata after the first beat of row 16,
+  // which has to wait in the block until row 0 is released
+  function automatic bit frame1_withheld();
+    if (!ahead || !cur_mark[cur_index][0]) return 0;
+    return ref_index <= ref_start[cur_stripe[cur_index]] + 32 * WINDOW_ROWS;
+  endfunction
+
+  function automatic bit frame2_withheld();
+    int s;
+    if (!ahead) return 0;
+    s = int'(ref_stripe[ref_index]);
+    return ref_index == ref_start[s] + 32 * WINDOW_ROWS + 1
+           && cur_index < cur_start[s] + 2 * (output_columns(s) + 4);
+  endfunction
+
   // sources and sink, driven after each clk edge
   always @(posedge clk) begin
     cycle <= cycle + 1;
     rst_low_edges <= rst_n ? 0 : rst_low_edges + 1;
     #(clk_drive_ns);
 
-    if (armed && cur_index < cur_total && (cur_hold || cur_gap == 0)) begin
+    if (armed && cur_index < cur_total && (cur_hold || (cur_gap == 0 && !frame1_withheld()))) begin
       if (!cur_hold) begin
         cur_hold = 1;
         s_axis_cur_tdata = frame1_beat(cur_index);
@@ -357,13 +380,13 @@ module ofe_tb;
       s_axis_cur_tvalid = 1;
     end else begin
       s_axis_cur_tvalid = 0;
-      if (stalls) begin
+      if (stalls || ahead) begin
         s_axis_cur_tdata = random_beat();
         s_axis_cur_tlast = random_word() % 2 == 1;
       end
     end
 
-    if (armed && flow && ref_index < ref_total && (ref_hold || ref_gap == 0)) begin
+    if (armed && flow && ref_index < ref_total && (ref_hold || (ref_gap == 0 && !frame2_withheld()))) begin
       if (!ref_hold) begin
         ref_hold = 1;
         s_axis_ref_tdata = frame2_beat(ref_index);
@@ -377,7 +400,7 @@ module ofe_tb;
       s_axis_ref_tvalid = 1;
     end else begin
       s_axis_ref_tvalid = 0;
-      if (stalls) begin
+      if (stalls || ahead) begin
         s_axis_ref_tdata = random_beat();
         s_axis_ref_tlast = random_word() % 2 == 1;
       end
@@ -414,10 +437,18 @@ module ofe_tb;
 
   function automatic void watch_frame1();
     bit due = pass_open && !no_traffic && cur_index < cur_total;
+    int stripe = due ? int'(cur_stripe[cur_index]) : 0;
     if (s_axis_cur_tready && !due)
       fail($sformatf("frame-1 tready is 1 with no beat due (%0d of %0d accepted, pass %s)", cur_index, cur_total,
                      pass_open ? "open" : "closed"));
+    if (s_axis_cur_tready && due && flow && cur_mark[cur_index][0] && ref_index < ref_start[stripe] + 32 * FILL_ROWS)
+      fail($sformatf("frame-1 tready is 1 before stripe %0d with %0d of its window beats accepted", stripe,
+                     ref_index - ref_start[stripe]));
     if (s_axis_cur_tvalid && s_axis_cur_tready && due) begin
+      if (cur_mark[cur_index][0] && !flow && !stalls && stripe > 0
+          && cycle - stripe_last[stripe - 1] != EXPANSION_STRIPE_GAP)
+        fail($sformatf("expansion stripe %0d starts %0d cycles after the last beat of stripe %0d", stripe,
+                       cycle - stripe_last[stripe - 1], stripe - 1));
       if (cur_mark[cur_index][0]) stripe_first[cur_stripe[cur_index]] = cycle;
       if (cur_mark[cur_index][1]) stripe_last[cur_stripe[cur_index]] = cycle;
       if (first_input_cycle < 0) first_input_cycle = cycle;
@@ -730,9 +761,14 @@ module ofe_tb;
   endtask
 
   // tests
-  task automatic test_stream(input string name, input int stall_passes);
+  task automatic test_stream(input string name, input int stall_passes, input bit run_ahead = 0);
     load_case(name);
     for (int i = 0; i < stall_passes; i++) run_case(1);
+    if (run_ahead) begin
+      ahead = 1;
+      run_case(0);
+      ahead = 0;
+    end
     run_case(0);
     check_config("after the passes");
   endtask
@@ -1116,7 +1152,7 @@ module ofe_tb;
     reset_both();
     if (test_name == "exp_narrow") test_stream("exp_narrow", 1);
     else if (test_name == "flow_basic") test_stream("flow_basic", 1);
-    else if (test_name == "flow_reach") test_stream("flow_reach", 1);
+    else if (test_name == "flow_reach") test_stream("flow_reach", 1, 1);
     else if (test_name == "flow_tiny") test_stream("flow_tiny", 3);
     else if (test_name == "flow_sat") test_stream("flow_sat", 1);
     else if (test_name == "framing") test_framing();
