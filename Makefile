@@ -12,13 +12,16 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-.PHONY: synth floorplan pdn place resize ci-flow check-floorplan clean-flow model-check signoff-function signoff-early ci FORCE
+.PHONY: synth floorplan pdn place resize cts groute route ci-flow check-floorplan clean-flow model-check signoff-function signoff-early ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
 resize: $(FLOW_DIR)/resize.odb
+cts: $(FLOW_DIR)/cts.odb
+groute: $(FLOW_DIR)/groute.odb
+route: $(FLOW_DIR)/route.odb
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
@@ -26,6 +29,9 @@ $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl doc/interface.rst $(
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/place.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/resize.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/cts.odb FORCE
+$(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
 
 $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
@@ -46,6 +52,15 @@ $(FLOW_DIR)/place.odb: $(STAMPS)/place.sum
 
 $(FLOW_DIR)/resize.odb: $(STAMPS)/resize.sum
 	$(OPENROAD_RUN) flow/resize.tcl > $(LOGS)/resize.log 2>&1 || { tail -20 $(LOGS)/resize.log; exit 1; }
+
+$(FLOW_DIR)/cts.odb: $(STAMPS)/cts.sum
+	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+
+$(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sum
+	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/groute.log 2>&1 || { tail -20 $(LOGS)/groute.log; exit 1; }
+
+$(FLOW_DIR)/route.odb: $(STAMPS)/route.sum
+	$(OPENROAD_RUN) flow/droute.tcl > $(LOGS)/droute.log 2>&1 || { tail -20 $(LOGS)/droute.log; exit 1; }
 
 # ci: the flow through placement, both modes' constraints on the placed design, then the floorplan targets
 ci-flow: $(FLOW_DIR)/place.odb
@@ -68,7 +83,7 @@ model-check:
 
 # sign-off groups that need only the sources
 signoff-function:
-	signoff run signoff/sealskin_ofe.toml --only lock,design,bench,goals,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/sealskin_ofe.toml --only lock,design,bench,goals,mutants,coverage -j $(THREADS) --out build/signoff/function
 
 # constraints and taps of the placed design
 signoff-early: $(FLOW_DIR)/place.odb

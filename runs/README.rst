@@ -80,3 +80,13 @@ stay empty until the clock tree and routing exist.
      -
      - about 14,500
      - `r5_carry_save.rst`
+   * - R7
+     - 019bcab
+     - clock tree, stopped before repair
+     - -1,713 (propagated)
+     - -322.5
+     -
+     -
+     -
+     -
+     - `r7_first_clock_tree.rst`

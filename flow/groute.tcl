@@ -1,0 +1,36 @@
+source flow/config.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach lib [concat [cell_libs SS {L R SL}] [macro_views lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/sealskin_ofe_func.sdc
+
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
+
+# a quarter of every layer's tracks stays free for pin access and detailed routing
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+
+set report $report_dir/groute_timing.rpt
+sta::redirect_file_begin $report
+puts "corners slow (SS) and fast (FF), global-route parasitics, propagated clocks"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+
+write_db $flow_dir/groute.odb
+write_guides $flow_dir/groute.guide

@@ -35,12 +35,12 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 | scan | 16 chains within 10% | scan flip-flops in place, chains not stitched (open) | R5, 6f7f61d |
 | window read nets | under 120 um routed | not measured (not routed) | |
 | static IR drop | 3% per rail | not run | |
-| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` pass; the layout checks have not run | CI, 6f7f61d |
+| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, aec0650 |
 
-The design is **not signed off**. It is placed with timing met at placement
-and the clock tree, routing, GDS and the
-layout and deck checks of sign-off have not run yet. Open items are listed
-in `signoff/pending` and below.
+The design is **not signed off**. It is placed, and setup is met at
+placement with ideal clocks. The clock tree, routing, GDS and the layout and
+deck checks of sign-off have not run yet. Open items are listed in
+`signoff/pending` and below.
 
 Open items:
 
@@ -49,9 +49,10 @@ Open items:
 - scan chain stitching (16 chains) and the scan shift simulation
 - static IR drop with the SoC's M8 crossings as sources
 - window read-net length and the gather latency on the routed netlist
-- coverage in CI (from RTL freeze on)
-- the mutants that survive (listed by `signoff run --only mutants`); each
-  needs a better test
+- one surviving control mutant (an advance held on after the last entry of
+  an expansion pass) changes only clock-gate activity and no port; no
+  port-level test can catch it, and it stays listed as a weakness
+- RTL freeze has not been declared
 
 ## Layout of the repository
 
@@ -81,7 +82,7 @@ make ci
 ```
 
 This is what `.ci/run` calls. It runs `signoff run signoff/sealskin_ofe.toml
---only lock,design,bench,goals,mutants`, the reference model's unit tests and
+--only lock,design,bench,goals,mutants,coverage`, the reference model's unit tests and
 a check that the committed cases equal the generator's output, the flow
 through global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run --early`
