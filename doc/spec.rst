@@ -469,16 +469,18 @@ about 0.85 million cycles to spare.
 Physical plan
 -------------
 
-The floorplan, clocking and budgets are derived in the sections that the
-implementation fills in as the design is laid out: see the floorplan and
-timing budget below.
-
 Floorplan
 ~~~~~~~~~
 
 The outline is a 2:1 rectangle with its long edge south. Its core holds the
-cells and the ten macros at 47% utilisation, sized from the first synthesis
-with scan flip-flops and fixed at RTL freeze.
+cells and the ten macros at 47% utilisation, sized from the synthesis with
+scan flip-flops and fixed at RTL freeze. With 9,138 um2 of cells after scan
+replacement (60,730 cells, run R5) and 5,359 um2 of macros (eight of
+8.36 x 33.6 um and two of 33.25 x 46.8 um), the core needs 30,845 um2, which
+is 250.56 by 123.12 um on the placement grid. A margin of 2.16 um gives a
+die of 254.88 by 127.44 um. The plan's sketch of 230 by 115 um assumed
+52,000 cells at 0.13 um2 each; the floorplan script scales its macro
+positions to the real core.
 
 Data enters on the south edge and flows west to east. The frame-1 and
 frame-2 pins are packed from the west end of the south edge in the DMA's
