@@ -478,7 +478,7 @@ scan flip-flops and fixed at RTL freeze. With 9,138 um2 of cells after scan
 replacement (60,730 cells, run R5) and 5,359 um2 of macros (eight of
 8.36 x 33.6 um and two of 33.25 x 46.8 um), the core needs 30,845 um2, which
 is 250.56 by 123.12 um on the placement grid. A margin of 2.16 um gives a
-die of 254.88 by 127.44 um. The plan's sketch of 230 by 115 um assumed
+die of 254.88 by 127.44 um. The first estimate of 230 by 115 um assumed
 52,000 cells at 0.13 um2 each; the floorplan script scales its macro
 positions to the real core.
 

@@ -42,52 +42,58 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
   -sink_clustering_enable
 set_propagated_clock [all_clocks]
 
-# each macro joins the nearest leaf net of its own ungated tree, never one behind a clock gate
-proc leaf_net_near {x y clock_root} {
+# each macro gets its own buffer, fed from an upper level of its register tree, so that it
+# sees the clock ahead of the flops around it; that covers its 50 ps hold and helps the read
+proc upper_net_near {x y clock_root} {
   set best NULL
   set best_distance 1e18
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![string match "clkbuf*" [$inst getName]] && ![string match "*clk*buf*" [$inst getName]]} {
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![regexp "^clknet_\\d+_.*${clock_root}_regs\$" $name] || [string match "clknet_leaf_*" $name]} {
       continue
     }
-    set output NULL
-    foreach iterm [$inst getITerms] {
+    if {[string match "clknet_0_*" $name]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
+        lassign [[$iterm getInst] getLocation] ix iy
+        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $net
+        }
       }
-    }
-    if {$output eq "NULL" || ![regexp "^clknet_leaf_\\d+_${clock_root}(_regs)?\$" [$output getName]]} {
-      continue
-    }
-    set sinks 0
-    foreach iterm [$output getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
-        incr sinks
-      }
-    }
-    if {$sinks == 0} {
-      continue
-    }
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $output
     }
   }
   return $best
 }
+set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_index 0
+set tapped {}
 foreach entry $macro_clock_pins {
   lassign $entry inst pin root
   set iterm [$inst findITerm $pin]
   set pin_box [$iterm getBBox]
-  set net [leaf_net_near [$pin_box xMin] [$pin_box yMin] $root]
-  if {$net eq "NULL"} {
-    set net [$block findNet $root]
+  if {![dict exists $tapped [$inst getName]]} {
+    set source [upper_net_near [$pin_box xMin] [$pin_box yMin] $root]
+    if {$source eq "NULL"} {
+      set source [$block findNet $root]
+    }
+    set buffer [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
+    set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$tap_index"]
+    $tap_net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $tap_net
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    dict set tapped [$inst getName] $tap_net
+    incr tap_index
+    puts "[$inst getName] tapped from [$source getName]"
   }
-  $iterm connect $net
-  puts "[$inst getName]/$pin on [$net getName]"
+  $iterm connect [dict get $tapped [$inst getName]]
 }
+detailed_placement
 
 set ::clock_tree_built 1
 read_sdc constraints/sealskin_ofe_func.sdc
@@ -98,7 +104,10 @@ report_clock_latency -digits 1 -include_internal_latency
 
 # setup, then hold at the fast corner with a margin against the sign-off extraction
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10
+# a hold repair that runs out of buffers is reported, and the database is still written
+if {[catch {repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -90,3 +90,13 @@ stay empty until the clock tree and routing exist.
      -
      -
      - `r7_first_clock_tree.rst`
+   * - R8
+     - see record
+     - clock tree with timing repair
+     - -461.8 (+10.0 before hold repair)
+     - -140.1
+     - -103.6 ps at FF
+     -
+     -
+     - +3.3% hold buffers
+     - `r8_clock_tree_taps.rst`

@@ -22,7 +22,7 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 |---|---|---|---|
 | clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | placed: WNS +8.8 ps after timing repair (-32.0 ps before); ideal clocks | R6, 6f7f61d |
 | hclk | 2.5 ns, 75 ps uncertainty | placed: WNS +611.9 ps | R5, 6f7f61d |
-| hold | closes at FF, 8 ps | not run (no clock tree yet) | |
+| hold | closes at FF, 8 ps | first clock tree: -103.6 ps, with setup then at -461.8 ps; the tree's skew (324 ps) must be fixed first | R8 |
 | cells | about 52,000 (ceiling 104,000) | 60,730 after synthesis | R5, 6f7f61d |
 | SLVT share | at most 32% | 0% | R6, 6f7f61d |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench, 6f7f61d |
@@ -38,13 +38,15 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 | sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, aec0650 |
 
 The design is **not signed off**. It is placed, and setup is met at
-placement with ideal clocks. The clock tree, routing, GDS and the layout and
-deck checks of sign-off have not run yet. Open items are listed in
+placement with ideal clocks. The first clock trees (R7, R8) have too much
+skew between the gated and the ungated branches to close hold, so routing,
+GDS and the layout and deck checks of sign-off have not run yet. Open items are listed in
 `signoff/pending` and below.
 
 Open items:
 
-- clock tree, hold at the fast corner, routing, antennas, fill, GDS and the
+- clock tree structure (skew between gated and ungated branches, macro
+  taps), hold at the fast corner, routing, antennas, fill, GDS and the
   hand-off views (LEF, Liberty, SPEF)
 - scan chain stitching (16 chains) and the scan shift simulation
 - static IR drop with the SoC's M8 crossings as sources
