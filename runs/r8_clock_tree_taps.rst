@@ -15,7 +15,8 @@ after hold repair         -461.8 ps     -103.6 ps
 
 Setup repair reached +10.0 ps on ``clk`` with no failing endpoint, at
 placement parasitics with propagated clocks. Hold repair then inserted 6,939
-buffers (3.3% of area) under ``-allow_setup_violations``, stopped at the
+buffers (3.3% of area) under ``-allow_setup_violations`` until the 10%
+buffer cap stopped it (RSZ-0060), left the
 averaging macros' address pins with -104.5 ps, and brought setup back to
 -461.8 ps (TNS -140.1 ns). The database is not usable for routing.
 
