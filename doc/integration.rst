@@ -8,20 +8,13 @@ block is to be connected, clocked, powered and driven.
 Hand-off views
 --------------
 
-============== ============================================ =======================
-view           file (under build/ after ``make views``)      made by
-============== ============================================ =======================
-layout         ``flow/final.gds``                            ``make gds``
-abstract       ``views/sealskin_ofe.lef``                    ``make views``
-timing         ``views/sealskin_ofe_{ss,tt,ff}.lib``         ``make views``, one corner a session
-netlist        ``flow/final.v``                              ``make views``
-parasitics     ``flow/final_{max,min}.spef``                 ``make views``
-constraints    ``constraints/sealskin_ofe_func.sdc``,
-               ``constraints/sealskin_ofe_shift.sdc``         committed
-pin order      ``doc/interface.rst`` (South-edge pin order)   committed
-============== ============================================ =======================
-
-The state of each view, and which run made it, is given in the README.
+The SoC top receives the layout (GDS), the abstract (LEF), Liberty timing
+views at the slow, typical and fast corners (each written in a session of
+its own), the final netlist, parasitics (SPEF) and the constraints of both
+modes, with the pin order of the interface document. The constraints are
+committed in ``constraints/``. The other views come from the routed
+database, which does not exist yet, so no make target writes them so far.
+The README states which views exist and which run made them.
 
 Connection
 ----------

@@ -495,6 +495,11 @@ and solve logic fill the south-east below them, next to the result pins. The
 register file and the hclk logic sit in the north-west corner by their pins.
 Channels between macros get soft placement blockages.
 
+The clock enters on the west edge. The macros' clock pins are held out of
+the tree builder and get a buffer each after the tree is built, fed from an
+upper level of the tree, so that they see the clock ahead of the registers
+around them. That covers their 50 ps hold and helps the read path.
+
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's supply pins and meet the SoC's M8 straps from above. Signals
 route on M2 to M7.
