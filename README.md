@@ -35,7 +35,7 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 | scan | 16 chains within 10% | scan flip-flops in place, chains not stitched (open) | R5, 6f7f61d |
 | window read nets | under 120 um routed | not measured (not routed) | |
 | static IR drop | 3% per rail | not run | |
-| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, aec0650 |
+| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, 7e76a13 |
 
 The design is **not signed off**. It is placed, and setup is met at
 placement with ideal clocks. The first clock trees (R7, R8) have too much
@@ -88,4 +88,8 @@ This is what `.ci/run` calls. It runs `signoff run signoff/sealskin_ofe.toml
 a check that the committed cases equal the generator's output, the flow
 through global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run --early`
-on the placed database, and `scripts/check_floorplan.tcl`.
+on the placed database, and `scripts/check_floorplan.tcl`. A run from a
+clean clone of commit 7e76a13 took 17 min 53 s on 8 threads and passed.
+
+The stages after placement are `make resize` (timing repair), `make cts`,
+`make groute` and `make route`. The last two have not run yet.
