@@ -390,7 +390,9 @@ macro ``x & 1`` in one stage and writes the updated word back in the next,
 while the other macro serves column ``x + 1``. An entry of row 0 writes its
 value into all four slots. A drain entry writes its newest slot again as the
 new row. The five taps of the entry are the four stored rows and the new
-value, which gives the clamped window above. The macro's read data holds
+value, which gives the clamped window above. With three averaging taps the
+flow pass weights the three stored rows before the new one, so the output of
+row ``r`` still completes with the entry of row ``r + 2``. The macro's read data holds
 from a read to the next read, so a stall between the read and the write
 loses nothing.
 
