@@ -47,3 +47,32 @@ What the next run must change, all in the clock structure:
   margin and buffer cap that cannot undo setup.
 
 Not run: global and detailed routing.
+
+Two trials after R8
+-------------------
+
+The register tree's latency was traced to a flip-flop of the output buffer
+(``u_stream_out.occupancy[1]``, 599 ps): eleven ``delaybuf`` cells
+(about 240 ps) that the tree builder put ahead of the register tree to match
+its estimate of the gate tree's insertion delay, and one overloaded leaf
+buffer of 218 ps. The gated flip-flops sit at about 330 ps, so the padding
+overshoots by about 270 ps.
+
+Both trials were stopped after the tree, before timing repair, and neither
+change was kept:
+
+=============================== ================================ ============
+option                          latency spread                   setup skew
+=============================== ================================ ============
+R8 (as committed)               196.0 to 614.4 ps                323.9 ps
+``-delay_buffer_derate 0.0``    196.0 to 614.4 ps (no change)    323.9 ps
+``-no_insertion_delay``         135.6 to 625.3 ps                299.9 ps
+=============================== ================================ ============
+
+Without the insertion-delay estimate the gated branches become the late ones
+(625 ps at the expansion unit's tag registers, 312 ps at the sequencer's
+advance register). The tree builder balances gated against free branches
+only coarsely in either setting, so the next run needs its own structure:
+clock gates placed by their sinks with the gated trees built first, and the
+register tree balanced to their measured latency, or an own trunk with the
+gated nets listed for ``-clk_nets``.
