@@ -12,7 +12,7 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-.PHONY: synth floorplan pdn place resize cts groute route ci-flow check-floorplan clean-flow model-check signoff-function signoff-early ci FORCE
+.PHONY: synth floorplan pdn place resize cts groute route ci-flow check-floorplan clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -89,4 +89,8 @@ signoff-function:
 signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/sealskin_ofe.toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-check signoff-function ci-flow signoff-early
+ci: model-check signoff-function ci-flow signoff-early reset-xcheck
+
+# four-state reset check of the synthesized netlist
+reset-xcheck: $(FLOW_DIR)/synth.v
+	scripts/reset_xcheck.sh

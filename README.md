@@ -33,6 +33,7 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 | layers | signals M1 to M7, supply pins on M7 | supply pins on M7; signals not routed yet | R5, 6f7f61d |
 | clock gating | throughout | 97.1% of flip-flops behind clock gates | R5, 6f7f61d |
 | scan | 16 chains within 10% | scan flip-flops in place, chains not stitched (open) | R5, 6f7f61d |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist: every control output known for 200 cycles (fails as it should with the resets left out) | `make reset-xcheck`, 13576cf |
 | window read nets | under 120 um routed | not measured (not routed) | |
 | static IR drop | 3% per rail | not run | |
 | sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, 7e76a13 |
@@ -88,8 +89,10 @@ This is what `.ci/run` calls. It runs `signoff run signoff/sealskin_ofe.toml
 a check that the committed cases equal the generator's output, the flow
 through global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run --early`
-on the placed database, and `scripts/check_floorplan.tcl`. A run from a
-clean clone of commit 7e76a13 took 17 min 53 s on 8 threads and passed.
+on the placed database, `scripts/check_floorplan.tcl` and the four-state
+reset check `scripts/reset_xcheck.sh`. A run from a
+clean clone of commit 7e76a13 (before the reset check joined) took 17 min
+53 s on 8 threads and passed.
 
 The stages after placement are `make resize` (timing repair), `make cts`,
 `make groute` and `make route`. The last two have not run yet.
