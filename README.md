@@ -36,7 +36,7 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 | reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist: every control output known for 200 cycles (fails as it should with the resets left out) | `make reset-xcheck`, 13576cf |
 | window read nets | under 120 um routed | not measured (not routed) | |
 | static IR drop | 3% per rail | not run | |
-| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, 7e76a13 |
+| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, 7b464e6 |
 
 The design is **not signed off**. It is placed, and setup is met at
 placement with ideal clocks. The first clock trees (R7, R8) have too much
@@ -91,8 +91,7 @@ through global placement (failing on an unconstrained endpoint, an unmatched
 constraint, an illegal macro or an unconnected supply), `signoff run --early`
 on the placed database, `scripts/check_floorplan.tcl` and the four-state
 reset check `scripts/reset_xcheck.sh`. A run from a
-clean clone of commit 7e76a13 (before the reset check joined) took 17 min
-53 s on 8 threads and passed.
+clean clone of commit 7b464e6 took 20 min 28 s on 8 threads and passed.
 
 The stages after placement are `make resize` (timing repair), `make cts`,
 `make groute` and `make route`. The last two have not run yet.
