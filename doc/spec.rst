@@ -506,6 +506,13 @@ The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's supply pins and meet the SoC's M8 straps from above. Signals
 route on M2 to M7.
 
+The block's M7 straps run north-south, a VDD and a VSS strap in each 21.6 um
+of width. The SoC's M8 straps run east-west over the block at the same pitch,
+VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um from the block's
+lower edge. Static IR drop is computed with the supply fed at every crossing
+of an M8 strap with an M7 strap of the same net, and must stay within 3% of
+the supply on each rail.
+
 Timing budget
 ~~~~~~~~~~~~~
 

@@ -18,12 +18,14 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# the macros' clock pins leave the tree builder, which would give them a macro tree of their own
+# macro clock pins
+# They leave the tree builder, which would give them a macro tree of their own, and are
+# tapped from the finished tree further down.
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] ni $macro_masters} {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -38,27 +40,151 @@ foreach inst [$block getInsts] {
 }
 puts "macro clock pins held out of the tree: [llength $macro_clock_pins]"
 
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable
+# clock gate cloning
+# The RTL has one gate per stage enable, up to 2,070 registers each. Each gate is split into
+# clones that drive at most clock_gate_fanout registers of one placement cluster directly,
+# so every gated register sits one gate delay below the common tree.
+proc split_by_location {sinks parts} {
+  if {$parts <= 1} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set axis 1
+  if {[lindex $ys end] - [lindex $ys 0] > [lindex $xs end] - [lindex $xs 0]} {
+    set axis 2
+  }
+  set sorted [lsort -integer -index $axis $sinks]
+  set low_parts [expr {$parts / 2}]
+  set cut [expr {int(round(double([llength $sorted]) * $low_parts / $parts))}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$cut - 1}]] $low_parts] \
+    [split_by_location [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
+}
+
+set clock_gate_fanout 24
+set clone_master [$db findMaster ICGx4_ASAP7_75t_L]
+set clone_count 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm getInst] eq $gate} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  set parts [expr {([llength $sinks] + $clock_gate_fanout - 1) / $clock_gate_fanout}]
+  set index 0
+  foreach cluster [split_by_location $sinks $parts] {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    set x [expr {$sum_x / [llength $cluster]}]
+    set y [expr {$sum_y / [llength $cluster]}]
+    if {$index == 0} {
+      $gate swapMaster $clone_master
+      $gate setLocation $x $y
+      incr index
+      continue
+    }
+    set name "[$gate getName]_clone_$index"
+    set clone [odb::dbInst_create $block $clone_master $name]
+    set clone_net [odb::dbNet_create $block "${name}_gclk"]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $cluster {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    incr index
+    incr clone_count
+  }
+}
+puts "clock gates: [llength $gates], clones added: $clone_count"
+global_connect
+detailed_placement
+
+# each enable now fans out to every clone of its gate
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# common tree over the gates and the ungated registers
+# Only the root nets are listed, so the gated nets keep their single clone driver.
+clock_tree_synthesis -clk_nets {clk hclk} -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable -no_insertion_delay
 set_propagated_clock [all_clocks]
 
-# each macro gets its own buffer, fed from an upper level of its register tree, so that it
-# sees the clock ahead of the flops around it; that covers its 50 ps hold and helps the read
-proc upper_net_near {x y clock_root} {
+# ungated registers
+# They share the leaf nets with the gate clones and would see the clock one gate delay
+# early, so each leaf's group of them is moved behind a buffer of its own.
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[string match clknet_* [$net getName]] || [$net getName] in {clk hclk}} {
+    lappend tree_nets $net
+  }
+}
+set group_index 0
+foreach net $tree_nets {
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
+    if {![regexp {^(SDF|DFF|DLL|DHL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    lappend pins $pin
+    lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set location [list [expr {$sum_x / [llength $pins] / 1000.0}] [expr {$sum_y / [llength $pins] / 1000.0}]]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -load_pins $pins -location $location \
+    -buffer_name ungated_clock_buffer_$group_index -net_name ungated_clock_net_$group_index
+  incr group_index
+}
+puts "ungated register groups: $group_index"
+
+# macro clock taps
+# Each macro gets a buffer at its clock pin, fed from the nearest net that drives the tree's
+# leaf buffers, so it sees the clock about one buffer ahead of the gated registers around it.
+# That covers part of its 50 ps hold and gives the read path the difference.
+proc leaf_feed_near {x y root} {
   set best NULL
   set best_distance 1e18
   foreach net [[ord::get_db_block] getNets] {
-    set name [$net getName]
-    if {![regexp "^clknet_\\d+_.*${clock_root}_regs\$" $name] || [string match "clknet_leaf_*" $name]} {
-      continue
-    }
-    if {[string match "clknet_0_*" $name]} {
+    if {![regexp "^clknet_\\d+_\\d+__leaf_${root}\$" [$net getName]]} {
       continue
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] ix iy
-        set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+        lassign [[$iterm getInst] getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$distance < $best_distance} {
           set best_distance $distance
           set best $net
@@ -68,7 +194,8 @@ proc upper_net_near {x y clock_root} {
   }
   return $best
 }
-set tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
 set tap_index 0
 set tapped {}
 foreach entry $macro_clock_pins {
@@ -76,9 +203,9 @@ foreach entry $macro_clock_pins {
   set iterm [$inst findITerm $pin]
   set pin_box [$iterm getBBox]
   if {![dict exists $tapped [$inst getName]]} {
-    set source [upper_net_near [$pin_box xMin] [$pin_box yMin] $root]
+    set source [leaf_feed_near [$pin_box xMin] [$pin_box yMin] $root]
     if {$source eq "NULL"} {
-      set source [$block findNet $root]
+      error "no leaf feed net of $root near [$inst getName]"
     }
     set buffer [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
     set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$tap_index"]
@@ -93,19 +220,18 @@ foreach entry $macro_clock_pins {
   }
   $iterm connect [dict get $tapped [$inst getName]]
 }
+global_connect
 detailed_placement
 
 set ::clock_tree_built 1
 read_sdc constraints/sealskin_ofe_func.sdc
 estimate_parasitics -placement
-
 report_clock_skew -digits 1
-report_clock_latency -digits 1 -include_internal_latency
+write_db $flow_dir/cts_tree.odb
 
 # setup, then hold at the fast corner with a margin against the sign-off extraction
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10000
-# a hold repair that runs out of buffers is reported, and the database is still written
-if {[catch {repair_timing -hold -hold_margin 15 -allow_setup_violations -max_buffer_percent 10} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
   puts "hold repair stopped: $message"
 }
 detailed_placement

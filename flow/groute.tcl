@@ -22,6 +22,19 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair against the routed estimate, rerouting only what the repair touched
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3} message]} {
+  puts "hold repair stopped: $message"
+}
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
+estimate_parasitics -global_routing
 
 set report $report_dir/groute_timing.rpt
 sta::redirect_file_begin $report
