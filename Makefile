@@ -12,26 +12,30 @@ STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
 
-.PHONY: synth floorplan pdn place resize cts groute route ci-flow check-floorplan clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
+.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 place: $(FLOW_DIR)/place.odb
+scan: $(FLOW_DIR)/scan.odb
 resize: $(FLOW_DIR)/resize.odb
 cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
+eco: $(FLOW_DIR)/eco.odb
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl doc/interface.rst $(FLOW_DIR)/synth.v FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
-$(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/pdn.odb FORCE
-$(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/place.odb FORCE
-$(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/resize.odb FORCE
-$(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/cts.odb FORCE
+$(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
+$(STAMPS)/scan.sum: flow/scan.tcl flow/config.tcl $(FLOW_DIR)/place.odb FORCE
+$(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/scan.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
 
 $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
@@ -50,6 +54,9 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 $(FLOW_DIR)/place.odb: $(STAMPS)/place.sum
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 
+$(FLOW_DIR)/scan.odb: $(STAMPS)/scan.sum
+	$(OPENROAD_RUN) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
+
 $(FLOW_DIR)/resize.odb: $(STAMPS)/resize.sum
 	$(OPENROAD_RUN) flow/resize.tcl > $(LOGS)/resize.log 2>&1 || { tail -20 $(LOGS)/resize.log; exit 1; }
 
@@ -62,14 +69,21 @@ $(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sum
 $(FLOW_DIR)/route.odb: $(STAMPS)/route.sum
 	$(OPENROAD_RUN) flow/droute.tcl > $(LOGS)/droute.log 2>&1 || { tail -20 $(LOGS)/droute.log; exit 1; }
 
-# ci: the flow through placement, both modes' constraints on the placed design, then the floorplan targets
+$(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
+	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+
+# ci: the flow through placement and scan stitching, both modes' constraints on the placed design, then the floorplan and scan targets
 ci-flow: $(FLOW_DIR)/place.odb
 	MODE=shift $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
 	MODE=func $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_func.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
 	$(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-scan
 
 check-floorplan:
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|open|note|check_floorplan)'; exit $${PIPESTATUS[0]}
+
+check-scan: $(FLOW_DIR)/scan.odb
+	$(OPENROAD_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(ok|FAIL|note|check_scan)'; exit $${PIPESTATUS[0]}
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -282,6 +282,25 @@ first cycle was open during the reset: the core acknowledges it without
 starting a pass and leaves its reset flag set, so the register file reports
 ABORTED when BUSY falls.
 
+Scan
+----
+
+Every flip-flop is an ASAP7 scan flip-flop (``SDFHx1``) with its scan enable
+on ``scan_en``. The flow stitches them after placement into 16 chains from
+``scan_in[i]`` to ``scan_out[i]``, 600 or 601 flip-flops each. Each chain takes
+a band of the die from south to north and runs east along the lower half of
+the band and back west along the upper half, so that it starts and ends near
+the scan ports.
+
+The scan flip-flop has only an inverted output, and each link runs from QN to
+the next SI. A chain of odd length therefore returns the complement of what
+was shifted in, and a chain of even length returns it unchanged.
+
+A chain that holds hclk registers takes them first and passes to the clk
+registers once, through a lockup latch (``DLLx1``, open while ``hclk`` is low).
+No chain ends on a synchronizer flip-flop. In the shift mode ``scan_en`` is 1
+and the tester runs both clocks at 100 MHz in phase.
+
 Microarchitecture
 -----------------
 
@@ -497,10 +516,15 @@ and solve logic fill the south-east below them, next to the result pins. The
 register file and the hclk logic sit in the north-west corner by their pins.
 Channels between macros get soft placement blockages.
 
-The clock enters on the west edge. The macros' clock pins are held out of
-the tree builder and get a buffer each after the tree is built, fed from an
-upper level of the tree, so that they see the clock ahead of the registers
-around them. That covers their 50 ps hold and helps the read path.
+The clock enters on the west edge. The RTL's 41 clock gates are cloned
+after placement so that each clone drives at most 24 registers of one
+placement cluster directly, and one tree is built over the clones and the
+ungated registers. The ungated registers of each leaf of that tree sit behind
+a buffer of their own, which stands in for the gate delay. The macros' clock
+pins are held out of the tree builder and get a buffer each after the tree is
+built, fed from the net that drives the nearest leaf buffers, so that they see
+the clock ahead of the registers around them. That covers part of their
+50 ps hold and helps the read path.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's supply pins and meet the SoC's M8 straps from above. Signals

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/flow_constraints.tcl
 set_thread_count $thread_count
 
 # slow corner for setup, fast corner for hold
@@ -11,7 +12,7 @@ foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
   read_liberty -corner fast $lib
 }
 read_db $flow_dir/resize.odb
-read_sdc constraints/sealskin_ofe_func.sdc
+read_flow_constraints
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -224,7 +225,7 @@ global_connect
 detailed_placement
 
 set ::clock_tree_built 1
-read_sdc constraints/sealskin_ofe_func.sdc
+read_flow_constraints
 estimate_parasitics -placement
 report_clock_skew -digits 1
 write_db $flow_dir/cts_tree.odb

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/flow_constraints.tcl
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -11,11 +12,11 @@ foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
 }
 read_db $flow_dir/cts.odb
 set ::clock_tree_built 1
-read_sdc constraints/sealskin_ofe_func.sdc
+read_flow_constraints
 
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 # a quarter of every layer's tracks stays free for pin access and detailed routing
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25

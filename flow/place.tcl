@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/flow_constraints.tcl
 set_thread_count $thread_count
 read_libraries
 read_db $flow_dir/pdn.odb
@@ -10,7 +11,7 @@ proc step_done {name} {
 }
 
 utl::teeStringBegin
-read_sdc constraints/sealskin_ofe_func.sdc
+read_flow_constraints
 set sdc_messages [utl::teeStringEnd]
 set unmatched [regexp -all -line {not found|no valid objects} $sdc_messages]
 
@@ -30,6 +31,9 @@ step_done global_placement
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+# synthesis leaves one tie cell for each constant, which repair_design does not buffer
+repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_design
 global_connect
 estimate_parasitics -placement

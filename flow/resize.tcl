@@ -1,8 +1,9 @@
 source flow/config.tcl
+source flow/flow_constraints.tcl
 set_thread_count $thread_count
 read_libraries
-read_db $flow_dir/place.odb
-read_sdc constraints/sealskin_ofe_func.sdc
+read_db $flow_dir/scan.odb
+read_flow_constraints
 
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
