@@ -11,8 +11,11 @@ export THREADS FLOW_DIR DESIGN_FILES
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
 OPENROAD_RUN = QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash
+KLAYOUT ?= klayout
+CORNERS := slow typical fast
+VIEWS := $(FLOW_DIR)/views
 
-.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
+.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -24,6 +27,9 @@ cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+views: $(VIEWS)/sealskin_ofe.lef $(CORNERS:%=$(VIEWS)/sealskin_ofe_%.lib) $(VIEWS)/sealskin_ofe.v $(VIEWS)/sealskin_ofe.sdc
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
@@ -36,6 +42,9 @@ $(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sd
 $(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
 $(STAMPS)/eco.sum: flow/eco.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
+$(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco.odb FORCE
+$(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
+$(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE
 
 $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
@@ -72,6 +81,30 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sum
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
+# fill, then the database, DEF, netlists and SDC of the finished block, all from one session
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc &: $(STAMPS)/final.sum
+	$(OPENROAD_RUN) flow/final.tcl > $(LOGS)/final.log 2>&1 || { tail -20 $(LOGS)/final.log; exit 1; }
+
+$(FLOW_DIR)/final.gds: $(STAMPS)/gds.sum
+	$(KLAYOUT) -zz -r flow/gds.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# hand-off views: a timing model and SPEF per corner, each from a session of its own
+$(VIEWS)/sealskin_ofe_%.lib: $(STAMPS)/views.sum
+	@mkdir -p $(@D)
+	CORNER=$* $(OPENROAD_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
+
+$(VIEWS)/sealskin_ofe.lef: $(STAMPS)/views.sum
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
+
+$(VIEWS)/sealskin_ofe.v: $(FLOW_DIR)/final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS)/sealskin_ofe.sdc: $(FLOW_DIR)/final.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ci: the flow through placement and scan stitching, both modes' constraints on the placed design, then the floorplan and scan targets
 ci-flow: $(FLOW_DIR)/place.odb
 	MODE=shift $(OPENROAD_RUN) flow/check_place.tcl 2>&1 | tee $(LOGS)/check_place_shift.log | grep -E '^(ok|FAIL|note|check_place)'; exit $${PIPESTATUS[0]}
@@ -84,6 +117,24 @@ check-floorplan:
 
 check-scan: $(FLOW_DIR)/scan.odb
 	$(OPENROAD_RUN) scripts/check_scan.tcl 2>&1 | tee $(LOGS)/check_scan.log | grep -E '^(ok|FAIL|note|check_scan)'; exit $${PIPESTATUS[0]}
+
+scan-shift: $(FLOW_DIR)/final.v
+	scripts/scan_shift.sh $(FLOW_DIR)/final.v
+
+# the drop analysis's feed points, committed; rerun after a change to the grid
+power-sources: $(FLOW_DIR)/pdn.odb
+	$(OPENROAD_RUN) scripts/power_sources.tcl
+
+# everything from the sources, then sign-off and the project's own layout and scan checks
+signoff: $(FLOW_DIR)/final.gds views
+	OUTPUT=$(FLOW_DIR)/power.toml $(OPENROAD_RUN) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
+	diff -I '^#' signoff/sealskin_ofe.power.toml $(FLOW_DIR)/power.toml
+	signoff run signoff/sealskin_ofe.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+	  $(MAKE) --no-print-directory check-layout check-scan scan-shift reset-xcheck || status=1; exit $$status
+
+check-layout: $(FLOW_DIR)/final.odb
+	@mkdir -p $(LOGS)
+	$(OPENROAD_RUN) scripts/check_layout.tcl 2>&1 | tee $(LOGS)/check_layout.log | grep -E '^(ok|FAIL|check_layout)'; exit $${PIPESTATUS[0]}
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

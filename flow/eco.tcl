@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/flow_constraints.tcl
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -11,77 +12,105 @@ foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
 }
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
-read_sdc constraints/sealskin_ofe_func.sdc
-
-source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+read_flow_constraints
 set block [ord::get_db_block]
+set db [ord::get_db]
 
 # extracted parasitics of the routed design
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set report $report_dir/eco_timing.rpt
+sta::redirect_file_begin $report
+puts "corners slow (SS) and fast (FF), scan_en free, extracted parasitics before the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+sta::redirect_file_end
 
-# only new and resized cells may move
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10000
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 1} message]} {
-  puts "hold repair stopped: $message"
-}
-
-set held {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
+# threshold-voltage swaps only
+# The three flavours of a cell share one layout outside the implant layers, so a swap keeps
+# every pin and wire where it is and the routing stays as it is.
+proc vt_twin {master flavour} {
+  set name [regsub {_(L|R|SL)$} [$master getName] _$flavour]
+  if {$name eq [$master getName]} {
+    return NULL
   }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+  return [[ord::get_db] findMaster $name]
 }
 
-# wires of every net on a changed or moved cell are rerouted
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
+# the cell that drives a pin of a path's data part; ports and the clock network are left alone
+proc data_cell {pin} {
+  if {[get_property $pin direction] ne "output"} {
+    return NULL
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+    return NULL
+  }
+  # a register's flavour also moves its own setup and hold, so registers stay as they are
+  if {[regexp {^(SDF|DFF|DLL|DHL|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+    return NULL
+  }
+  return [$iterm getInst]
+}
+
+# data cells of the worst paths with their setup and hold slack
+# Every path is read before any slack query or swap, since either invalidates the path objects.
+proc path_cells {delay} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+    lappend pins {*}[[$path_end path] pins]
+  }
+  set cells {}
+  foreach pin $pins {
+    set inst [data_cell $pin]
+    if {$inst ne "NULL"} {
+      dict set cells $inst [list [get_property $pin slack_max] [get_property $pin slack_min]]
     }
   }
+  return $cells
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# hold: cells on a failing short path move to RVT where their setup slack allows
+set hold_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set swapped 0
+  dict for {inst slacks} [path_cells min] {
+    set master [$inst getMaster]
+    set slower [vt_twin $master R]
+    set setup_slack [lindex $slacks 0]
+    if {![regexp {_(L|SL)$} [$master getName]] || $slower eq "NULL" || $setup_slack eq "" || $setup_slack < 30} {
+      continue
+    }
+    $inst swapMaster $slower
+    incr swapped
+  }
+  incr hold_swaps $swapped
+  if {$swapped == 0} {
+    break
   }
 }
-puts "eco: [dict size $touched] nets to reroute"
-global_connect
-global_route -end_incremental
+puts "eco: $hold_swaps cells moved to RVT for hold"
 
-detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1
+# setup: cells on failing paths move to LVT, then SLVT
+set setup_swaps 0
+foreach flavour {L SL} {
+  dict for {inst slacks} [path_cells max] {
+    set faster [vt_twin [$inst getMaster] $flavour]
+    set hold_slack [lindex $slacks 1]
+    if {$faster eq "NULL" || $faster eq [$inst getMaster] || $hold_slack eq "" || $hold_slack < 20} {
+      continue
+    }
+    $inst swapMaster $faster
+    incr setup_swaps
+  }
+}
+puts "eco: $setup_swaps cells moved to a faster flavour for setup"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 set report $report_dir/eco_timing.rpt
-sta::redirect_file_begin $report
-puts "corners slow (SS) and fast (FF), constraints constraints/sealskin_ofe_func.sdc, extracted parasitics after the ECO"
+sta::redirect_file_append_begin $report
+puts "\nafter the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

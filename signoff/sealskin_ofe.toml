@@ -1,4 +1,4 @@
-include = "signoff/sealskin_ofe.limits.toml"
+include = ["signoff/sealskin_ofe.limits.toml", "signoff/sealskin_ofe.power.toml"]
 design = "design.json"
 
 [files]
@@ -58,3 +58,44 @@ name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# scan ports in the functional mode, quiet, with the stream budgets
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.4]
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from hclk to clk registers, transparent while hclk is low"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp", "ahb_hrdata[28]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "the slave has no wait states and always answers OKAY; no register has a field in read data bits 28, 29 and 31, and the ID value has 0 there"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]", "s_axis_cur_tdata[112]", "s_axis_cur_tdata[113]", "s_axis_cur_tdata[114]", "s_axis_cur_tdata[115]", "s_axis_cur_tdata[116]", "s_axis_cur_tdata[117]", "s_axis_cur_tdata[118]", "s_axis_cur_tdata[119]", "s_axis_cur_tdata[120]", "s_axis_cur_tdata[121]", "s_axis_cur_tdata[122]", "s_axis_cur_tdata[123]", "s_axis_cur_tdata[124]", "s_axis_cur_tdata[125]", "s_axis_cur_tdata[126]", "s_axis_cur_tdata[127]"]
+reason = "htrans[1] alone tells an active transfer from IDLE and BUSY; no writable field lies above bit 26; bits 127 to 112 of a frame-1 beat are marked zero and ignored"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta_reg"]
+reason = "rst_n is asynchronous to clk and enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.start_req_reg", "u_sequencer.core_ack_reg", "u_sequencer.core_error_cur_reg", "u_sequencer.core_error_ref_reg", "u_sequencer.core_idle_reg", "u_sequencer.core_reset_flag_reg"]
+reason = "the start request, acknowledge, idle, reset flag and framing flags are single levels, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_width[*]_reg", "u_regs.cfg_height[*]_reg", "u_regs.cfg_flow_reg", "u_regs.cfg_lambda[*]_reg", "u_regs.cfg_shift[*]_reg"]
+to = ["u_sequencer.width[*]_reg", "u_sequencer.height[*]_reg", "u_sequencer.pass_flow_reg", "u_sequencer.lambda[*]_reg", "u_sequencer.build_shift[*]_reg"]
+reason = "the held configuration is stable from START until the acknowledge, and the core copies it only after the synchronized request"
