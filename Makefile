@@ -15,7 +15,7 @@ KLAYOUT ?= klayout
 CORNERS := slow typical fast
 VIEWS := $(FLOW_DIR)/views
 
-.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
+.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff picture clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -41,7 +41,7 @@ $(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_f
 $(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
 $(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
-$(STAMPS)/eco.sum: flow/eco.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
 $(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco.odb FORCE
 $(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
 $(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE
@@ -79,6 +79,7 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sum
 	$(OPENROAD_RUN) flow/droute.tcl > $(LOGS)/droute.log 2>&1 || { tail -20 $(LOGS)/droute.log; exit 1; }
 
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
+	$(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
 # fill, then the database, DEF, netlists and SDC of the finished block, all from one session
@@ -112,7 +113,7 @@ ci-flow: $(FLOW_DIR)/place.odb
 	$(MAKE) --no-print-directory check-floorplan
 	$(MAKE) --no-print-directory check-scan
 
-check-floorplan:
+check-floorplan: $(FLOW_DIR)/scan.odb
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E '^(ok|FAIL|open|note|check_floorplan)'; exit $${PIPESTATUS[0]}
 
 check-scan: $(FLOW_DIR)/scan.odb
@@ -130,7 +131,11 @@ signoff: $(FLOW_DIR)/final.gds views
 	OUTPUT=$(FLOW_DIR)/power.toml $(OPENROAD_RUN) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	diff -I '^#' signoff/sealskin_ofe.power.toml $(FLOW_DIR)/power.toml
 	signoff run signoff/sealskin_ofe.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
-	  $(MAKE) --no-print-directory check-layout check-scan scan-shift reset-xcheck || status=1; exit $$status
+	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck || status=1; exit $$status
+
+# the layout picture of runs/ and the README
+picture: $(FLOW_DIR)/final.odb
+	$(OPENROAD_RUN) scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -20 $(LOGS)/picture.log; exit 1; }
 
 check-layout: $(FLOW_DIR)/final.odb
 	@mkdir -p $(LOGS)

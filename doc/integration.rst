@@ -12,9 +12,25 @@ The SoC top receives the layout (GDS), the abstract (LEF), Liberty timing
 views at the slow, typical and fast corners (each written in a session of
 its own), the final netlist, parasitics (SPEF) and the constraints of both
 modes, with the pin order of the interface document. The constraints are
-committed in ``constraints/``. The other views come from the routed
-database, which does not exist yet, so no make target writes them so far.
-The README states which views exist and which run made them.
+committed in ``constraints/``. ``make gds views`` writes the others from the
+routed database into ``build/flow`` and ``build/flow/views``:
+
+==================================== ==============================================
+file                                 view
+==================================== ==============================================
+``final.gds``                        layout, kit cells as instances, SRAMs as empty
+                                     black boxes
+``views/sealskin_ofe.lef``           abstract
+``views/sealskin_ofe_slow.lib``      timing model at SS, with its SPEF beside it
+``views/sealskin_ofe_typical.lib``    timing model at TT
+``views/sealskin_ofe_fast.lib``      timing model at FF
+``views/sealskin_ofe.v``             final netlist without fill and tap cells
+``views/sealskin_ofe.sdc``           functional constraints as read on the layout
+==================================== ==============================================
+
+The timing models are written from the functional constraints without the
+input driving cell, so the SoC's own drivers are not counted twice. The
+README states which run made the views.
 
 Connection
 ----------
@@ -43,7 +59,9 @@ Power
 -----
 
 The block's supply pins are its M7 straps (VDD and VSS). The SoC's M8 straps
-cross them from above. M8 and M9 are not used inside the block.
+cross them from above at the pitch that the specification states, and the
+block's static IR drop is computed with the supply fed at those crossings.
+M8 and M9 are not used inside the block.
 
 Throughput and frame budget
 ---------------------------

@@ -90,13 +90,13 @@ Stream sequence
 For a pass of ``S`` stripes, stripe ``s`` with ``w`` output columns
 (``w = 48`` except in the last stripe) and ``c = w + 4`` input columns:
 
-========== ====================================== =============================
+========== ======================================= ==========================================
 stream     beats per stripe                        order
-========== ====================================== =============================
+========== ======================================= ==========================================
 frame-1    ``c * HEIGHT``                          rows top to bottom, columns west to east
 frame-2    ``32 * (HEIGHT + 12)`` (flow pass only) window rows top to bottom, beats west to east
 result     ``w * HEIGHT``                          rows top to bottom, columns west to east
-========== ====================================== =============================
+========== ======================================= ==========================================
 
 ``tlast`` is 1 on the last beat of each stripe on every stream. The block
 drives it so on the result stream. On an input stream, a ``tlast`` of 1 on

@@ -307,27 +307,28 @@ Microarchitecture
 Units
 ~~~~~
 
-=================== ======================================================================
-module              function
-=================== ======================================================================
-``ofe_regs``        AHB-Lite slave, registers, held configuration, hclk side of the crossings
-``ofe_sequencer``   core start and idle, configuration capture, pass geometry, pipeline advance, entry tags, drain, stripe offsets
-``ofe_stream_in``   two-entry skid buffer at a 128-bit input, beat counting, framing check
-``ofe_stream_out``  three-entry output buffer at the 64-bit result port
-``ofe_window``      frame-2 fill, eight window macros, fill release
-``ofe_gather``      admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue
-``ofe_interp``      bilinear interpolation of the five coefficients
-``ofe_build``       matrix and right-hand terms and their narrowing
-``ofe_average``     vertical window in the two averaging macros, horizontal window, luma rows in an expansion pass
-``ofe_polyexp``     expansion sums and coefficients
-``ofe_solve``       determinant, reciprocal, displacements, offset
-``ofe_mult``        two-stage signed multiplier
-``ofe_round_sat``   the narrowing function ``rs``
-``ofe_clock_gate``  wrapper of the kit's integrated clock gate
-``ofe_sync``        two-flop synchronizer
-``ofe_reset_sync``  reset synchronizer
-``ofe_regfile_128x64``, ``ofe_ram_64x256``  macro wrappers
-=================== ======================================================================
+========================= ======================================================================
+module                    function
+========================= ======================================================================
+``ofe_regs``              AHB-Lite slave, registers, held configuration, hclk side of the crossings
+``ofe_sequencer``         core start and idle, configuration capture, pass geometry, pipeline advance, entry tags, drain, stripe offsets
+``ofe_stream_in``         two-entry skid buffer at a 128-bit input, beat counting, framing check
+``ofe_stream_out``        three-entry output buffer at the 64-bit result port
+``ofe_window``            frame-2 fill, eight window macros, fill release
+``ofe_gather``            admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue
+``ofe_interp``            bilinear interpolation of the five coefficients
+``ofe_build``             matrix and right-hand terms and their narrowing
+``ofe_average``           vertical window in the two averaging macros, horizontal window, luma rows in an expansion pass
+``ofe_polyexp``           expansion sums and coefficients
+``ofe_solve``             determinant, reciprocal, displacements, offset
+``ofe_mult``              two-stage signed multiplier
+``ofe_round_sat``         the narrowing function ``rs``
+``ofe_clock_gate``        wrapper of the kit's integrated clock gate
+``ofe_sync``              two-flop synchronizer
+``ofe_reset_sync``        reset synchronizer
+``ofe_regfile_128x64``    macro wrapper of the window register files
+``ofe_ram_64x256``        macro wrapper of the averaging RAMs
+========================= ======================================================================
 
 Flow pass pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -16,9 +16,9 @@ read_flow_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# extracted parasitics of the routed design
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# extracted parasitics of the routed design, from a session of their own, since extraction in
+# this one would drop the router's patches from the database written below
+read_spef $flow_dir/route.spef
 
 set report $report_dir/eco_timing.rpt
 sta::redirect_file_begin $report
@@ -57,9 +57,9 @@ proc data_cell {pin} {
 
 # data cells of the worst paths with their setup and hold slack
 # Every path is read before any slack query or swap, since either invalidates the path objects.
-proc path_cells {delay} {
+proc path_cells {delay {margin 0}} {
   set pins {}
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin -group_path_count 5000 -endpoint_path_count 1] {
     lappend pins {*}[[$path_end path] pins]
   }
   set cells {}
@@ -72,31 +72,12 @@ proc path_cells {delay} {
   return $cells
 }
 
-# hold: cells on a failing short path move to RVT where their setup slack allows
-set hold_swaps 0
-for {set round 0} {$round < 4} {incr round} {
-  set swapped 0
-  dict for {inst slacks} [path_cells min] {
-    set master [$inst getMaster]
-    set slower [vt_twin $master R]
-    set setup_slack [lindex $slacks 0]
-    if {![regexp {_(L|SL)$} [$master getName]] || $slower eq "NULL" || $setup_slack eq "" || $setup_slack < 30} {
-      continue
-    }
-    $inst swapMaster $slower
-    incr swapped
-  }
-  incr hold_swaps $swapped
-  if {$swapped == 0} {
-    break
-  }
-}
-puts "eco: $hold_swaps cells moved to RVT for hold"
-
-# setup: cells on failing paths move to LVT, then SLVT
+# setup: cells on paths under the margin move to LVT, then SLVT
+# Paths within 80 ps of failing are taken too, so that setup keeps a margin at the slow corner.
+# The hold guard keeps a swap off any path that it would make fail.
 set setup_swaps 0
 foreach flavour {L SL} {
-  dict for {inst slacks} [path_cells max] {
+  dict for {inst slacks} [path_cells max 80] {
     set faster [vt_twin [$inst getMaster] $flavour]
     set hold_slack [lindex $slacks 1]
     if {$faster eq "NULL" || $faster eq [$inst getMaster] || $hold_slack eq "" || $hold_slack < 20} {

@@ -100,3 +100,24 @@ stay empty until the clock tree and routing exist.
      -
      - +3.3% hold buffers
      - `r8_clock_tree_taps.rst`
+   * - R9
+     - 060c41c
+     - clock tree with gate clones, placement parasitics
+     - -5.3
+     - -0.01
+     - +8.8 ps at FF
+     -
+     -
+     - +0.7% hold buffers
+     - `r9_clock_gate_clones.rst`
+   * - R10
+     - 486dc52 and the ECO of the record's commit
+     - GDS, hand-off views and the whole sign-off
+     - met in both modes (sign-off, extracted)
+     - 0
+     - func met; shift -139 ps at SS
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 49.6% of the core with macros
+     - `r10_first_full_pass.rst`
+

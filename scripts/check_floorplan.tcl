@@ -1,6 +1,6 @@
 source flow/config.tcl
 
-set placed_path $flow_dir/place.odb
+set placed_path $flow_dir/scan.odb
 if {[info exists ::env(CHECK_DB)]} {
   set placed_path $::env(CHECK_DB)
 }
@@ -287,62 +287,8 @@ foreach inst [$block getInsts] {
     lappend flops $inst
   }
 }
-set loose_enable 0
-foreach flop $flops {
-  set net [[$flop findITerm SE] getNet]
-  if {$net eq "NULL" || [$net getName] ne "scan_en"} {
-    incr loose_enable
-  }
-}
 judge [expr {$plain == 0 && [llength $flops] > 0}] "every flop is a scan flop ([llength $flops] scan, $plain plain)"
-judge [expr {$loose_enable == 0}] "scan enable on scan_en at every scan flop ($loose_enable elsewhere)"
-
-proc next_flops {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^SDFH} $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[next_flops [$output getNet]]
-        }
-      }
-    }
-  }
-  return $found
-}
-set lengths {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set seen {}
-  while {$net ne "NULL"} {
-    set next [next_flops $net]
-    if {[llength $next] != 1 || [dict exists $seen $next]} {
-      break
-    }
-    dict set seen $next 1
-    incr length
-    set net [[$next findITerm QN] getNet]
-  }
-  lappend lengths $length
-}
-set stitched [expr {[tcl::mathfunc::max {*}$lengths] > 0}]
-if {$stitched} {
-  set shortest [tcl::mathfunc::min {*}$lengths]
-  set longest [tcl::mathfunc::max {*}$lengths]
-  judge [expr {[llength $lengths] == $scan_chain_count && $shortest > 0}] "$scan_chain_count scan chains from scan_in"
-  judge [expr {$longest - $shortest <= $scan_balance * $longest}] "chain lengths $shortest to $longest, within [expr {$scan_balance * 100}]%"
-  judge [expr {[tcl::mathop::+ {*}$lengths] == [llength $flops]}] "chains hold [tcl::mathop::+ {*}$lengths] of [llength $flops] scan flops"
-} else {
-  judge 0 "$scan_chain_count scan chains stitched from scan_in" scan_chains
-}
+# the scan enable tree and the chains, lockup latches included, are held by scripts/check_scan.tcl
 
 # clock gating: a flop counts as gated when its clock comes from an integrated clock gate
 set gated 0

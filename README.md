@@ -9,7 +9,7 @@ system and solves it for a new displacement. It runs at 1.125 GHz with one
 input pixel per cycle, takes its data over three AXI4-Stream ports on the
 south edge and is programmed over AHB-Lite at 400 MHz.
 
-![placed design](runs/layout.png)
+![routed design](runs/layout.png)
 
 The specification is [doc/spec.rst](doc/spec.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review table is
@@ -18,44 +18,58 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-| target | specification | measured | run, commit |
-|---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | placed: WNS +8.8 ps after timing repair (-32.0 ps before); ideal clocks | R6, 6f7f61d |
-| hclk | 2.5 ns, 75 ps uncertainty | placed: WNS +611.9 ps | R5, 6f7f61d |
-| hold | closes at FF, 8 ps | first clock tree: -103.6 ps, with setup then at -461.8 ps; the tree's skew (324 ps) must be fixed first | R8 |
-| cells | about 52,000 (ceiling 104,000) | 60,730 after synthesis | R5, 6f7f61d |
-| SLVT share | at most 32% | 0% | R6, 6f7f61d |
-| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench, 6f7f61d |
-| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench, 6f7f61d |
-| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench, 6f7f61d |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um, 46.99% | R5, 6f7f61d |
-| pins | streams south in the DMA's order, the rest west | held by `scripts/check_floorplan.tcl` | R5, 6f7f61d |
-| layers | signals M1 to M7, supply pins on M7 | supply pins on M7; signals not routed yet | R5, 6f7f61d |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R5, 6f7f61d |
-| scan | 16 chains within 10% | scan flip-flops in place, chains not stitched (open) | R5, 6f7f61d |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist: every control output known for 200 cycles (fails as it should with the resets left out) | `make reset-xcheck`, 13576cf |
-| window read nets | under 120 um routed | not measured (not routed) | |
-| static IR drop | 3% per rail | not run | |
-| sign-off | `SIGNOFF PASS` | `lock`, `design`, `bench`, `goals`, `mutants` (30 of 30, 19 of 20) and `coverage` (99.6% lines, 99.5% branches) pass; the layout checks have not run | CI, 7b464e6 |
+Routed figures come from run R10 (`make signoff` on the flow of commit
+486dc52 with the ECO stage of the commit that records R10); the records are
+in [runs/](runs/README.rst).
 
-The design is **not signed off**. It is placed, and setup is met at
-placement with ideal clocks. The first clock trees (R7, R8) have too much
-skew between the gated and the ungated branches to close hold, so routing,
-GDS and the layout and deck checks of sign-off have not run yet. Open items are listed in
-`signoff/pending` and below.
+| target | specification | measured | run |
+|---|---|---|---|
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner (sign-off, extracted) | R10 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R10 |
+| hold | every corner, 8 ps uncertainty | met in `func`; `shift` misses by 139 ps at SS on 53 hclk-to-clk paths (open) | R10 |
+| clock pin slew | at most 60 ps at TT | 85 ps on 133 of 9,607 clock pins (open) | R10 |
+| cells | about 52,000 (ceiling 104,000) | 60,730 after synthesis | R5 |
+| SLVT share | at most 32% | 4.2% of logic cells after the ECO (`scripts/check_layout.tcl`) | R10 |
+| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
+| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
+| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
+| window read nets | under 120 um routed | 74.3 um worst of 480 (`scripts/check_layout.tcl`) | R10 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.6% of the core with macros when routed | R10 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R10 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R10 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R10 |
+| scan | 16 chains within 10% | 16 chains of 600 or 601, shift simulation through all of them on the routed netlist passes | R10 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R10 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | VDD 2.27%, VSS 2.26% at 101.8 mW (an estimate: the SRAMs have only the specification's power figures) | R10 |
+| DRC, LVS | no error beyond a stock block's | both pass | R10 |
+| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R10 |
+
+The design is **not signed off**. The block is routed, filled and streamed
+to GDS, and the hand-off views are written, but sign-off still fails on the
+items in `signoff/pending`.
 
 Open items:
 
-- clock tree structure (skew between gated and ungated branches, macro
-  taps), hold at the fast corner, routing, antennas, fill, GDS and the
-  hand-off views (LEF, Liberty, SPEF)
-- scan chain stitching (16 chains) and the scan shift simulation
-- static IR drop with the SoC's M8 crossings as sources
-- window read-net length and the gather latency on the routed netlist
+- hold in the `shift` mode: the hclk tree reaches its registers about 180 ps
+  before the clk tree, and the two clocks run in phase there
+- clock-pin slew at the typical corner on the widest clock gate clones
+- slew over 0.32 ns on 58 to 76 pins, most of them on the scan-enable tree
+- four scan inputs drive their first flip-flop without a buffer
+- the reset-flag synchronizer's first stage feeds a lockup latch
+- the window macros see the clock about 20 ps after the mean register
+  arrival, against the specification's early tap
 - one surviving control mutant (an advance held on after the last entry of
   an expansion pass) changes only clock-gate activity and no port; no
   port-level test can catch it, and it stays listed as a weakness
-- RTL freeze has not been declared
+
+## RTL freeze
+
+The RTL is frozen at the content of commit 2409dbf, the last commit that
+changed `rtl/`, with the full pass of R10 made from it. At 47% utilization
+the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
+2:1 with the long edge south. From here on an RTL change needs a reason from
+a report, a review or a failing test. The first full pass called for no RTL
+change. Coverage (99.6% of lines, 99.5% of branches) runs in CI.
 
 ## Layout of the repository
 
@@ -74,7 +88,8 @@ Open items:
 
 ## Tools
 
-The flow needs the installed Yosys (with `read_slang`), OpenROAD, Verilator 5,
+The flow needs the installed Yosys (with `read_slang`), OpenROAD, KLayout
+(stream-out), Icarus Verilog 13 (scan and reset simulations), Verilator 5,
 Python 3 and the ASAP7 kit in `$FLOW_HOME/platforms/asap7`. Sign-off is the
 installed `signoff` command; only its `SIGNOFF PASS` signs the design off.
 
@@ -87,11 +102,28 @@ make ci
 This is what `.ci/run` calls. It runs `signoff run signoff/sealskin_ofe.toml
 --only lock,design,bench,goals,mutants,coverage`, the reference model's unit tests and
 a check that the committed cases equal the generator's output, the flow
-through global placement (failing on an unconstrained endpoint, an unmatched
-constraint, an illegal macro or an unconnected supply), `signoff run --early`
-on the placed database, `scripts/check_floorplan.tcl` and the four-state
-reset check `scripts/reset_xcheck.sh`. A run from a
-clean clone of commit 7b464e6 took 20 min 28 s on 8 threads and passed.
+through global placement and scan stitching (failing on an unconstrained
+endpoint, an unmatched constraint, an illegal macro or an unconnected
+supply), `signoff run --early` on the placed database,
+`scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
+the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
+clone of commit 7b464e6 took 20 min 28 s on 8 threads and passed; CI has
+since gained the scan stage and its check.
 
-The stages after placement are `make resize` (timing repair), `make cts`,
-`make groute` and `make route`. The last two have not run yet.
+## Full build and sign-off
+
+```
+make signoff
+```
+
+This rebuilds every stage from the sources (synth, floorplan, pdn, place,
+scan, resize, cts, groute, route, eco, final, gds, views), checks that the
+committed IR-drop feed points still match the grid, runs `signoff run
+signoff/sealskin_ofe.toml` into `build/signoff/full` and then the project's
+own checks: `scripts/check_layout.tcl` (SLVT share, clock gating,
+utilization, pins, window read nets, clock latency and skew, macro clock
+arrival), `scripts/check_scan.tcl`, the scan shift simulation
+`scripts/scan_shift.sh` on the routed netlist and `scripts/reset_xcheck.sh`.
+It takes about two and a half hours on 8 threads and needs about 24 GB for
+detailed routing. Stages rerun only when the content of their inputs
+changes. `make picture` redraws `runs/layout.png`.
