@@ -121,3 +121,12 @@ stay empty until the clock tree and routing exist.
      - 49.6% of the core with macros
      - `r10_first_full_pass.rst`
 
+
+RTL freeze
+----------
+
+The RTL is frozen at the content of commit 2409dbf, from which run R10 made
+the first full pass. At 47% utilization the floorplan gives a die of
+254.88 x 127.44 um with a core of 250.56 x 123.12 um. The first full pass
+called for no RTL change. Any later RTL change needs a reason from a report,
+a review or a failing test.
