@@ -122,6 +122,10 @@ stay empty until the clock tree and routing exist.
      - `r10_first_full_pass.rst`
 
 
+``runs/signoff.csv`` holds the figures of R10 as written by
+``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
+check compares later runs with it.
+
 RTL freeze
 ----------
 

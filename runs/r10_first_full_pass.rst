@@ -92,7 +92,9 @@ crossings    the reset-flag synchronizer's first stage also feeds a
              lockup latch
 rtl          683 registers and 32 macro inputs not matched to the RTL or
              undecided; cause not traced
-record       no recorded run in ``runs/signoff.csv``
+record       no recorded run in ``runs/signoff.csv``; a second run on the
+             same database with ``--record`` wrote it, with the same figures
+             and the same failures
 ============ ===========================================================
 
 The project's own checks on the same database: ``check_layout.tcl`` passes

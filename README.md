@@ -107,8 +107,8 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit 7b464e6 took 20 min 28 s on 8 threads and passed; CI has
-since gained the scan stage and its check.
+clone of commit 025d085 with an empty HOME took 21 min 12 s on 8 threads and
+passed.
 
 ## Full build and sign-off
 
