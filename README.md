@@ -19,8 +19,7 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 ## Targets and results
 
 Routed figures come from run R10 (`make signoff` on the flow of commit
-486dc52 with the ECO stage of the commit that records R10); the records are
-in [runs/](runs/README.rst).
+3a57605); the records are in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -28,7 +27,7 @@ in [runs/](runs/README.rst).
 | hclk | 2.5 ns, 75 ps uncertainty | met | R10 |
 | hold | every corner, 8 ps uncertainty | met in `func`; `shift` misses by 139 ps at SS on 53 hclk-to-clk paths (open) | R10 |
 | clock pin slew | at most 60 ps at TT | 85 ps on 133 of 9,607 clock pins (open) | R10 |
-| cells | about 52,000 (ceiling 104,000) | 60,730 after synthesis | R5 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R10 |
 | SLVT share | at most 32% | 4.2% of logic cells after the ECO (`scripts/check_layout.tcl`) | R10 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
@@ -58,6 +57,10 @@ Open items:
 - the reset-flag synchronizer's first stage feeds a lockup latch
 - the window macros see the clock about 20 ps after the mean register
   arrival, against the specification's early tap
+- sign-off's comparison of the final netlist with the RTL leaves 683
+  registers unmatched or differing and 32 macro inputs unmatched; the
+  comparison with the synthesized netlist and every gate-level run pass,
+  and the cause is not yet traced
 - one surviving control mutant (an advance held on after the last entry of
   an expansion pass) changes only clock-gate activity and no port; no
   port-level test can catch it, and it stays listed as a weakness
