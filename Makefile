@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 THREADS ?= 8
+SIGNOFF_ARGS ?=
 FLOW_DIR ?= build/flow
 YOSYS ?= yosys
 OPENROAD ?= openroad
@@ -130,7 +131,7 @@ power-sources: $(FLOW_DIR)/pdn.odb
 signoff: $(FLOW_DIR)/final.gds views
 	OUTPUT=$(FLOW_DIR)/power.toml $(OPENROAD_RUN) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	diff -I '^#' signoff/sealskin_ofe.power.toml $(FLOW_DIR)/power.toml
-	signoff run signoff/sealskin_ofe.toml -j $(THREADS) --out build/signoff/full; status=$$?; \
+	signoff run signoff/sealskin_ofe.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/full; status=$$?; \
 	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck || status=1; exit $$status
 
 # the layout picture of runs/ and the README

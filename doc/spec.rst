@@ -518,14 +518,23 @@ register file and the hclk logic sit in the north-west corner by their pins.
 Channels between macros get soft placement blockages.
 
 The clock enters on the west edge. The RTL's 41 clock gates are cloned
-after placement so that each clone drives at most 24 registers of one
-placement cluster directly, and one tree is built over the clones and the
-ungated registers. The ungated registers of each leaf of that tree sit behind
-a buffer of their own, which stands in for the gate delay. The macros' clock
-pins are held out of the tree builder and get a buffer each after the tree is
-built, fed from the net that drives the nearest leaf buffers, so that they see
-the clock ahead of the registers around them. That covers part of their
-50 ps hold and helps the read path.
+after placement so that each clone drives at most 16 registers of one
+placement cluster directly, which keeps the clock-pin slew under 60 ps at the
+typical corner, and one tree is built over the clones and the ungated
+registers. The ungated registers of each leaf of that tree sit behind a
+buffer of their own, which stands in for the gate delay.
+
+The hclk tree is small and would reach its registers about 200 ps before clk
+reaches its own. In the shift mode both clocks come from one tester clock in
+phase, so a chain of buffers at the hclk root brings the mean hclk arrival to
+within 10 ps of the clk mean. The flow also drops the functional mode's hold
+exceptions between the two clocks, so that hold repair covers the paths
+between them.
+
+The macros' clock pins are held out of the tree builder and get a buffer each
+after the tree is built. Each buffer is fed from the nearby tree net that
+brings the macro's clock nearest to 20 ps ahead of the mean register
+arrival. That covers part of the macros' 50 ps hold and helps the read path.
 
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's supply pins and meet the SoC's M8 straps from above. Signals

@@ -20,6 +20,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* *_SL}
 set block [ord::get_db_block]
 set db [ord::get_db]
+set hclk_delay_tolerance 10.0
+set macro_tap_early 20.0
+set macro_tap_delay 25.0
+set macro_tap_reach 40.0
+set macro_tap_slope 0.3
+
+proc pin_center_of {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
 # macro clock pins
 # They leave the tree builder, which would give them a macro tree of their own, and are
@@ -68,8 +79,8 @@ proc split_by_location {sinks parts} {
     [split_by_location [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
-set clock_gate_fanout 24
-set clone_master [$db findMaster ICGx4_ASAP7_75t_L]
+set clock_gate_fanout 16
+set clone_master [$db findMaster ICGx5_ASAP7_75t_L]
 set clone_count 0
 set gates {}
 foreach inst [$block getInsts] {
@@ -129,7 +140,7 @@ detailed_placement
 
 # each enable now fans out to every clone of its gate
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 detailed_placement
 
 # common tree over the gates and the ungated registers
@@ -171,55 +182,180 @@ foreach net $tree_nets {
 }
 puts "ungated register groups: $group_index"
 
-# macro clock taps
-# Each macro gets a buffer at its clock pin, fed from the nearest net that drives the tree's
-# leaf buffers, so it sees the clock about one buffer ahead of the gated registers around it.
-# That covers part of its 50 ps hold and gives the read path the difference.
-proc leaf_feed_near {x y root} {
-  set best NULL
-  set best_distance 1e18
-  foreach net [[ord::get_db_block] getNets] {
-    if {![regexp "^clknet_\\d+_\\d+__leaf_${root}\$" [$net getName]]} {
+# mean register arrival by clock, late, slow corner
+proc register_arrivals {} {
+  set sums {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $::macro_masters} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lassign [[$iterm getInst] getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $best_distance} {
-          set best_distance $distance
-          set best $net
-        }
-      }
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks]} {
+      continue
     }
+    dict lappend sums [get_property [lindex $clocks 0] full_name] [get_property $pin arrival_max_rise]
+  }
+  set means {}
+  dict for {clock times} $sums {
+    dict set means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+set means [register_arrivals]
+puts [format "mean register arrival: clk %.1f ps, hclk %.1f ps" [dict get $means clk] [dict get $means hclk]]
+
+# hclk insertion delay
+# The hclk tree is small and reaches its registers far earlier than clk reaches its own. In the
+# shift mode both clocks come from one tester clock, so the configuration registers' paths into
+# the core would miss hold by that difference. A buffer chain at the hclk root makes it up: one
+# buffer is measured, the rest of the chain is sized from it, and a last buffer is added if the
+# chain still falls short.
+set hclk_net [[$block findBTerm hclk] getNet]
+lassign [pin_center_of [$block findBTerm hclk]] hclk_x hclk_y
+set delay_buffers 0
+proc add_hclk_delay {count} {
+  global block hclk_net hclk_x hclk_y delay_buffers
+  for {set index 0} {$index < $count} {incr index} {
+    set root_loads {}
+    foreach iterm [$hclk_net getITerms] {
+      lappend root_loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net hclk -load_pins $root_loads \
+      -location [list [expr {$hclk_x + 6.0}] $hclk_y] \
+      -buffer_name hclk_delay_$delay_buffers -net_name hclk_delay_net_$delay_buffers
+    foreach iterm [$hclk_net getITerms] {
+      [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+    incr delay_buffers
+  }
+  estimate_parasitics -placement
+  return [register_arrivals]
+}
+set shortfall [expr {[dict get $means clk] - [dict get $means hclk]}]
+if {$shortfall > $hclk_delay_tolerance} {
+  set before [dict get $means hclk]
+  set means [add_hclk_delay 1]
+  set step [expr {[dict get $means hclk] - $before}]
+  set shortfall [expr {[dict get $means clk] - [dict get $means hclk]}]
+  if {$step <= 0} {
+    error "an hclk delay buffer added no delay"
+  }
+  set count [expr {int(round($shortfall / $step))}]
+  if {$count > 0} {
+    set means [add_hclk_delay $count]
+  }
+  if {[dict get $means clk] - [dict get $means hclk] > $hclk_delay_tolerance} {
+    set means [add_hclk_delay 1]
+  }
+}
+puts [format "hclk delay buffers: %d, mean register arrival: clk %.1f ps, hclk %.1f ps" \
+  $delay_buffers [dict get $means clk] [dict get $means hclk]]
+
+# macro clock taps
+# Each macro gets a buffer at its clock pin, fed from the tree net that brings its clock nearest
+# to macro_tap_early ahead of the register mean. That covers part of the macros' 50 ps hold and
+# gives the read path the difference. The first pick assumes a fixed delay through the tap and
+# 0.3 ps for each um of wire; later rounds correct it by what was measured for that macro. Nets
+# more than 40 um away count against their pick.
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+set candidates {}
+foreach net [$block getNets] {
+  if {![regexp {^clknet_.*_(h?clk)$} [$net getName]]} {
+    continue
+  }
+  foreach source [$net getITerms] {
+    if {[$source isOutputSignal]} {
+      lassign [[$source getInst] getLocation] x y
+      set pin [get_pins [[$source getInst] getName]/[[$source getMTerm] getName]]
+      lappend candidates [list $net $x $y [get_property $pin arrival_max_rise] \
+        [get_property [lindex [get_property $pin clocks] 0] full_name]]
+    }
+  }
+}
+
+proc pick_tap {inst pin root offset reference} {
+  global candidates means macro_tap_early macro_tap_reach macro_tap_slope
+  set box [[$inst findITerm $pin] getBBox]
+  set target [expr {[dict get $means $root] - $macro_tap_early}]
+  set best {}
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival clock
+    if {$clock ne $root} {
+      continue
+    }
+    set distance [expr {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / 1000.0}]
+    set predicted [expr {$arrival + $offset + $macro_tap_slope * ($distance - $reference)}]
+    set score [expr {abs($predicted - $target) + 2.0 * max(0.0, $predicted - $target) \
+      + $macro_tap_slope * max(0.0, $distance - $macro_tap_reach)}]
+    if {![llength $best] || $score < [lindex $best 1]} {
+      set best [list $net $score $arrival $distance]
+    }
+  }
+  if {![llength $best]} {
+    error "no tree net of $root for [$inst getName]"
   }
   return $best
 }
 
-set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+set taps {}
 set tap_index 0
-set tapped {}
 foreach entry $macro_clock_pins {
   lassign $entry inst pin root
   set iterm [$inst findITerm $pin]
-  set pin_box [$iterm getBBox]
-  if {![dict exists $tapped [$inst getName]]} {
-    set source [leaf_feed_near [$pin_box xMin] [$pin_box yMin] $root]
-    if {$source eq "NULL"} {
-      error "no leaf feed net of $root near [$inst getName]"
-    }
-    set buffer [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
-    set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$tap_index"]
-    $tap_net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $tap_net
-    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    dict set tapped [$inst getName] $tap_net
-    incr tap_index
-    puts "[$inst getName] tapped from [$source getName]"
+  if {[dict exists $taps [$inst getName]]} {
+    $iterm connect [lindex [dict get $taps [$inst getName]] 1]
+    continue
   }
-  $iterm connect [dict get $tapped [$inst getName]]
+  set box [$iterm getBBox]
+  set buffer [odb::dbInst_create $block $tap_master "macro_clock_tap_$tap_index"]
+  set tap_net [odb::dbNet_create $block "macro_clock_tap_net_$tap_index"]
+  $tap_net setSigType CLOCK
+  [$buffer findITerm Y] connect $tap_net
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  $iterm connect $tap_net
+  lassign [pick_tap $inst $pin $root $macro_tap_delay 0.0] source score source_arrival distance
+  [$buffer findITerm A] connect $source
+  dict set taps [$inst getName] [list $buffer $tap_net $pin $root $distance]
+  incr tap_index
+}
+estimate_parasitics -placement
+
+for {set round 1} {$round <= 4} {incr round} {
+  set moved 0
+  dict for {name tap} $taps {
+    lassign $tap buffer tap_net pin root distance
+    set source_inst [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
+    set source_pin [get_pins [$source_inst getName]/Y]
+    set source_arrival [get_property $source_pin arrival_max_rise]
+    set arrival [get_property [get_pins $name/$pin] arrival_max_rise]
+    set target [expr {[dict get $means $root] - $macro_tap_early}]
+    if {abs($arrival - $target) <= $macro_tap_early * 0.75} {
+      continue
+    }
+    lassign [pick_tap [$block findInst $name] $pin $root [expr {$arrival - $source_arrival}] $distance] \
+      source score source_arrival distance
+    if {$source ne [[$buffer findITerm A] getNet]} {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $source
+      dict set taps $name [list $buffer $tap_net $pin $root $distance]
+      incr moved
+    }
+  }
+  if {!$moved} {
+    break
+  }
+  estimate_parasitics -placement
+}
+dict for {name tap} $taps {
+  lassign $tap buffer tap_net pin root
+  puts [format "%s tapped from %s, arrival %.1f ps against a register mean of %.1f ps" $name \
+    [[[$buffer findITerm A] getNet] getName] [get_property [get_pins $name/$pin] arrival_max_rise] \
+    [dict get $means $root]]
 }
 global_connect
 detailed_placement

@@ -89,6 +89,44 @@ foreach flavour {L SL} {
 }
 puts "eco: $setup_swaps cells moved to a faster flavour for setup"
 
+# slew: drivers of pins over 290 ps move to a faster flavour
+# Routed wires come out longer than the global-route estimate that the last design repair saw,
+# and sign-off's limit is 320 ps at every corner.
+set_max_transition 290 [current_design]
+set slew_swaps 0
+foreach flavour {L SL} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set source [$net getFirstOutput]
+    if {$source ne "NULL" && ![regexp {^(SDF|DFF|DLL|DHL|ICG)} [[[$source getInst] getMaster] getName]]} {
+      dict set drivers [$source getInst] 1
+    }
+  }
+  foreach inst [dict keys $drivers] {
+    set faster [vt_twin [$inst getMaster] $flavour]
+    if {$faster ne "NULL" && $faster ne [$inst getMaster]} {
+      $inst swapMaster $faster
+      incr slew_swaps
+    }
+  }
+}
+puts "eco: $slew_swaps drivers moved to a faster flavour for slew"
+
 set report $report_dir/eco_timing.rpt
 sta::redirect_file_append_begin $report
 puts "\nafter the ECO"

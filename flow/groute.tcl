@@ -28,7 +28,7 @@ report_worst_slack -min -digits 1
 
 # repair against the routed estimate, rerouting only what the repair touched
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
 if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 3} message]} {
   puts "hold repair stopped: $message"

@@ -34,7 +34,7 @@ buffer_ports -inputs -outputs
 # synthesis leaves one tie cell for each constant, which repair_design does not buffer
 repair_tie_fanout -separation 1.0 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 1.0 [lindex $tie_low 0]/[lindex $tie_low 1]
-repair_design
+repair_design -slew_margin 20 -cap_margin 10
 global_connect
 estimate_parasitics -placement
 step_done repair_design

@@ -98,6 +98,7 @@ set first_stages {}
 foreach inst $flops {
   if {[regexp {(^|\.)u_\w*sync\.meta_reg$} [$inst getName]]} {
     lappend first_stages $inst
+    set first_stage($inst) 1
     set synchronizer($inst) 1
   }
 }
@@ -136,6 +137,25 @@ proc snake {group} {
   return [concat $lower $upper]
 }
 
+# A synchronizer flop may not end a chain, where the port buffer would load its output, and a
+# first stage may not end an hclk run, where the lockup latch would. The nearest flop that is
+# free to go there takes its place.
+proc plain_last {order chain kind} {
+  upvar #0 $kind excluded
+  set end [expr {[llength $order] - 1}]
+  set plain $end
+  while {$plain >= 0 && [info exists excluded([lindex $order $plain])]} {
+    incr plain -1
+  }
+  if {$plain < 0} {
+    error "chain $chain has a run of synchronizer flops only"
+  }
+  if {$plain != $end} {
+    set order [concat [lreplace $order $plain $plain] [list [lindex $order $plain]]]
+  }
+  return $order
+}
+
 # chain order
 # Chains take bands of equal flop count from south to north. Within a band the hclk flops
 # come first, so each chain crosses from hclk to clk at most once.
@@ -143,30 +163,66 @@ set flops [lsort -command by_y $flops]
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $scan_chain_count}]
   set last [expr {($chain + 1) * $flop_count / $scan_chain_count - 1}]
-  set bus_side {}
-  set core_side {}
+  set bus_side($chain) {}
+  set core_side($chain) {}
   foreach inst [lrange $flops $first $last] {
     if {$clock($inst) eq "hclk"} {
-      lappend bus_side $inst
+      lappend bus_side($chain) $inst
     } else {
-      lappend core_side $inst
+      lappend core_side($chain) $inst
     }
   }
-  set order [concat [snake $bus_side] [snake $core_side]]
+}
 
-  # the nearest plain flop takes the last place from a synchronizer
-  set end [expr {[llength $order] - 1}]
-  set plain $end
-  while {$plain >= 0 && [info exists synchronizer([lindex $order $plain])]} {
-    incr plain -1
+# An hclk run of first stages alone takes the nearest free hclk flop of another band, which
+# keeps the lockup latch off every first stage.
+proc free_count {run} {
+  set count 0
+  foreach inst $run {
+    if {![info exists ::first_stage($inst)]} {
+      incr count
+    }
   }
-  if {$plain < 0} {
-    error "chain $chain holds synchronizer flops only"
+  return $count
+}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  if {![llength $bus_side($chain)] || ![llength $core_side($chain)] || [free_count $bus_side($chain)]} {
+    continue
   }
-  if {$plain != $end} {
-    set order [concat [lreplace $order $plain $plain] [list [lindex $order $plain]]]
+  lassign $position([lindex $bus_side($chain) end]) x y
+  set best {}
+  for {set donor 0} {$donor < $scan_chain_count} {incr donor} {
+    if {$donor == $chain || [free_count $bus_side($donor)] < 2} {
+      continue
+    }
+    foreach inst $bus_side($donor) {
+      if {[info exists first_stage($inst)]} {
+        continue
+      }
+      lassign $position($inst) donor_x donor_y
+      set distance [expr {abs($donor_x - $x) + abs($donor_y - $y)}]
+      if {![llength $best] || $distance < [lindex $best 2]} {
+        set best [list $donor $inst $distance]
+      }
+    }
   }
-  set chain_order($chain) $order
+  if {![llength $best]} {
+    error "no free hclk flop for chain $chain"
+  }
+  lassign $best donor inst distance
+  set index [lsearch -exact $bus_side($donor) $inst]
+  set bus_side($donor) [lreplace $bus_side($donor) $index $index]
+  lappend bus_side($chain) $inst
+  puts [format "chain %d takes %s from chain %d, %.1f um away" $chain [$inst getName] $donor \
+    $distance]
+}
+
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set run [snake $bus_side($chain)]
+  if {[llength $run] && [llength $core_side($chain)]} {
+    set run [plain_last $run $chain first_stage]
+  }
+  set chain_order($chain) [plain_last [concat $run [snake $core_side($chain)]] $chain synchronizer]
 }
 
 # stitching
@@ -258,6 +314,33 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   $buffer setPlacementStatus PLACED
   link_length $previous_position [pin_center $scan_out]
 }
+
+# scan_in buffers
+# Each scan input reaches its first flop through a buffer at the pin, as the functional
+# inputs do.
+set input_buffers 0
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$scan_in getNet]
+  set loads [$port_net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set buffered [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+  lassign [pin_center $scan_in] x y
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $buffer setOrient R0
+  $buffer setPlacementStatus PLACED
+  incr input_buffers
+}
+puts "scan input buffers added: $input_buffers"
 
 # Tie cells and repair buffers that only fed the constant scan outputs or the flops' own SI
 # pins have no load left and go, buffers first since a chain of them drains one per pass.

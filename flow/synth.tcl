@@ -23,6 +23,13 @@ foreach pattern $synth_dont_use {
 read_slang -D SYNTHESIS --keep-hierarchy --top $design_name --ignore-assertions {*}$::env(DESIGN_FILES)
 hierarchy -check -top $design_name
 
+# The delay lines' arrays come in as memories. Mapped to registers before any pass can merge
+# their write ports, each word keeps the name that it has in the RTL, as the comparison with
+# the RTL needs.
+yosys proc
+yosys memory_collect
+yosys memory_map
+
 # units stay whole until the count by unit is written; shared pieces fold into them
 foreach name [tee -q -s result.string select -list $design_name/t:* %M] {
   if {[string first / $name] < 0} {
