@@ -120,9 +120,19 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 49.6% of the core with macros
      - `r10_first_full_pass.rst`
+   * - R11
+     - d8b45f4
+     - GDS, hand-off views and the whole sign-off
+     - +42.1 (sign-off, extracted)
+     - 0
+     - func +4.4 ps at FF; shift -19.6 ps at SS
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 49.8% of the core with macros
+     - `r11_second_pass.rst`
 
 
-``runs/signoff.csv`` holds the figures of R10 as written by
+``runs/signoff.csv`` holds the figures of R11 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
 
@@ -132,5 +142,6 @@ RTL freeze
 The RTL is frozen at the content of commit 2409dbf, from which run R10 made
 the first full pass. At 47% utilization the floorplan gives a die of
 254.88 x 127.44 um with a core of 250.56 x 123.12 um. The first full pass
-called for no RTL change. Any later RTL change needs a reason from a report,
-a review or a failing test.
+called for no RTL change. R11's fix for sign-off's RTL comparison lay in
+synthesis and left the RTL as it was. Any later RTL change needs a reason
+from a report, a review or a failing test.

@@ -18,49 +18,45 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R10 (`make signoff` on the flow of commit
-3a57605); the records are in [runs/](runs/README.rst).
+Routed figures come from run R11 (`make signoff` on the flow of commit
+d8b45f4); the records are in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner (sign-off, extracted) | R10 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R10 |
-| hold | every corner, 8 ps uncertainty | met in `func`; `shift` misses by 139 ps at SS on 53 hclk-to-clk paths (open) | R10 |
-| clock pin slew | at most 60 ps at TT | 85 ps on 133 of 9,607 clock pins (open) | R10 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R10 |
-| SLVT share | at most 32% | 4.2% of logic cells after the ECO (`scripts/check_layout.tcl`) | R10 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +42.1 ps at SS (sign-off, extracted) | R11 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R11 |
+| hold | every corner, 8 ps uncertainty | met in `func` (+4.4 ps at FF); `shift` misses by 19.6 ps at SS on one scan input path (open) | R11 |
+| clock pin slew | at most 60 ps at TT | 80.9 ps on 45 of 9,602 clock pins (open) | R11 |
+| pin slew | at most 0.32 ns | met at every corner | R11 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R11 |
+| SLVT share | at most 32% | 2.9% of logic cells after the ECO (`scripts/check_layout.tcl`) | R11 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 74.3 um worst of 480 (`scripts/check_layout.tcl`) | R10 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.6% of the core with macros when routed | R10 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R10 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R10 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R10 |
-| scan | 16 chains within 10% | 16 chains of 600 or 601, shift simulation through all of them on the routed netlist passes | R10 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R10 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | VDD 2.27%, VSS 2.26% at 101.8 mW (an estimate: the SRAMs have only the specification's power figures) | R10 |
-| DRC, LVS | no error beyond a stock block's | both pass | R10 |
-| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R10 |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R11 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.8% of the core with macros when routed | R11 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R11 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R11 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R11 |
+| clock tree | macros tapped early, port registers near the mean | every macro 13 to 39 ps ahead of the clk register mean; port skew 43.8 ps (sign-off) | R11 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R11 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R11 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R11 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.29% worst rail at 102.9 mW (an estimate: the SRAMs have only the specification's power figures) | R11 |
+| DRC, LVS | no error beyond a stock block's | both pass | R11 |
+| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R11 |
 
 The design is **not signed off**. The block is routed, filled and streamed
 to GDS, and the hand-off views are written, but sign-off still fails on the
-items in `signoff/pending`.
+two items in `signoff/pending`.
 
 Open items:
 
-- hold in the `shift` mode: the hclk tree reaches its registers about 180 ps
-  before the clk tree, and the two clocks run in phase there
-- clock-pin slew at the typical corner on the widest clock gate clones
-- slew over 0.32 ns on 58 to 76 pins, most of them on the scan-enable tree
-- four scan inputs drive their first flip-flop without a buffer
-- the reset-flag synchronizer's first stage feeds a lockup latch
-- the window macros see the clock about 20 ps after the mean register
-  arrival, against the specification's early tap
-- sign-off's comparison of the final netlist with the RTL leaves 683
-  registers unmatched or differing and 32 macro inputs unmatched; the
-  comparison with the synthesized netlist and every gate-level run pass,
-  and the cause is not yet traced
+- hold in the `shift` mode: the hclk delay chain leaves the hclk registers
+  33 ps after the clk mean, so scan input 14 reaches the hclk register that
+  starts its chain 19.6 ps too early at SS
+- clock-pin slew at the typical corner behind six gate clones whose
+  registers spread over 78 to 109 um
 - one surviving control mutant (an advance held on after the last entry of
   an expansion pass) changes only clock-gate activity and no port; no
   port-level test can catch it, and it stays listed as a weakness
@@ -68,10 +64,10 @@ Open items:
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the full pass of R10 made from it. At 47% utilization
+changed `rtl/`, with the full passes of R10 and R11 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
-a report, a review or a failing test. The first full pass called for no RTL
+a report, a review or a failing test. Neither full pass called for an RTL
 change. Coverage (99.6% of lines, 99.5% of branches) runs in CI.
 
 ## Layout of the repository
@@ -110,8 +106,8 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit 025d085 with an empty HOME took 21 min 12 s on 8 threads and
-passed.
+clone of commit d8b45f4 with an empty HOME took 20 min 37 s on 6 threads,
+beside a detailed-routing run, and passed.
 
 ## Full build and sign-off
 
