@@ -519,15 +519,17 @@ Channels between macros get soft placement blockages.
 
 The clock enters on the west edge. The RTL's 41 clock gates are cloned
 after placement so that each clone drives at most 16 registers of one
-placement cluster directly, which keeps the clock-pin slew under 60 ps at the
-typical corner, and one tree is built over the clones and the ungated
-registers. The ungated registers of each leaf of that tree sit behind a
+placement cluster, spread over no more than 40 um of half perimeter, which
+keeps the clock-pin slew under 60 ps at the typical corner. One tree is built
+over the clones and the ungated registers. The ungated registers of each leaf of that tree sit behind a
 buffer of their own, which stands in for the gate delay.
 
 The hclk tree is small and would reach its registers about 200 ps before clk
 reaches its own. In the shift mode both clocks come from one tester clock in
 phase, so a chain of buffers at the hclk root brings the mean hclk arrival to
-within 10 ps of the clk mean. The flow also drops the functional mode's hold
+between 20 ps ahead of the clk mean and 10 ps after it. A later hclk would
+cost hold at the hclk registers that start the scan chains, whose inputs are
+timed from the clk mean. The flow also drops the functional mode's hold
 exceptions between the two clocks, so that hold repair covers the paths
 between them.
 

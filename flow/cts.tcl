@@ -55,10 +55,25 @@ puts "macro clock pins held out of the tree: [llength $macro_clock_pins]"
 # clock gate cloning
 # The RTL has one gate per stage enable, up to 2,070 registers each. Each gate is split into
 # clones that drive at most clock_gate_fanout registers of one placement cluster directly,
-# so every gated register sits one gate delay below the common tree.
+# so every gated register sits one gate delay below the common tree. A cluster whose sinks
+# spread over more than clock_gate_span um of half perimeter is halved again, since its wire
+# would break the 60 ps clock slew limit at the typical corner.
+set clock_gate_fanout 16
+set clock_gate_span 40.0
+
+# half perimeter of a cluster's sinks, in database units
+proc span {sinks} {
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 2}]]
+  return [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+}
+
 proc split_by_location {sinks parts} {
   if {$parts <= 1} {
-    return [list $sinks]
+    if {[llength $sinks] < 2 || [span $sinks] <= $::clock_gate_span * [[ord::get_db_block] getDbUnitsPerMicron]} {
+      return [list $sinks]
+    }
+    set parts 2
   }
   set xs {}
   set ys {}
@@ -79,7 +94,6 @@ proc split_by_location {sinks parts} {
     [split_by_location [lrange $sorted $cut end] [expr {$parts - $low_parts}]]]
 }
 
-set clock_gate_fanout 16
 set clone_master [$db findMaster ICGx5_ASAP7_75t_L]
 set clone_count 0
 set gates {}
@@ -211,9 +225,10 @@ puts [format "mean register arrival: clk %.1f ps, hclk %.1f ps" [dict get $means
 # hclk insertion delay
 # The hclk tree is small and reaches its registers far earlier than clk reaches its own. In the
 # shift mode both clocks come from one tester clock, so the configuration registers' paths into
-# the core would miss hold by that difference. A buffer chain at the hclk root makes it up: one
-# buffer is measured, the rest of the chain is sized from it, and a last buffer is added if the
-# chain still falls short.
+# the core would miss hold by that difference. A buffer chain at the hclk root makes up most of
+# it: one buffer is measured, the chain is sized from it, and then trimmed a buffer at a time until
+# hclk arrives between one and two tolerances ahead of clk, or no more than one after. A later
+# hclk tree would cost the scan inputs' hold at the hclk registers that start the chains.
 set hclk_net [[$block findBTerm hclk] getNet]
 lassign [pin_center_of [$block findBTerm hclk]] hclk_x hclk_y
 set delay_buffers 0
@@ -235,21 +250,46 @@ proc add_hclk_delay {count} {
   estimate_parasitics -placement
   return [register_arrivals]
 }
+proc remove_hclk_delay {} {
+  global block hclk_net delay_buffers
+  set newest [[lindex [$hclk_net getITerms] 0] getInst]
+  set output [[$newest findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $newest} {
+      $iterm disconnect
+      $iterm connect $hclk_net
+    }
+  }
+  odb::dbInst_destroy $newest
+  odb::dbNet_destroy $output
+  incr delay_buffers -1
+  estimate_parasitics -placement
+  return [register_arrivals]
+}
+
 set shortfall [expr {[dict get $means clk] - [dict get $means hclk]}]
 if {$shortfall > $hclk_delay_tolerance} {
   set before [dict get $means hclk]
   set means [add_hclk_delay 1]
   set step [expr {[dict get $means hclk] - $before}]
-  set shortfall [expr {[dict get $means clk] - [dict get $means hclk]}]
   if {$step <= 0} {
     error "an hclk delay buffer added no delay"
   }
-  set count [expr {int(round($shortfall / $step))}]
+  set count [expr {int(floor(([dict get $means clk] - [dict get $means hclk]) / $step))}]
+  puts [format "hclk delay: %.1f ps for the first buffer, %d more" $step $count]
   if {$count > 0} {
     set means [add_hclk_delay $count]
   }
-  if {[dict get $means clk] - [dict get $means hclk] > $hclk_delay_tolerance} {
-    set means [add_hclk_delay 1]
+  for {set trim 0} {$trim < 3} {incr trim} {
+    set gap [expr {[dict get $means clk] - [dict get $means hclk]}]
+    puts [format "hclk delay: %d buffers, hclk %.1f ps ahead of clk" $delay_buffers $gap]
+    if {$gap > 2.0 * $hclk_delay_tolerance} {
+      set means [add_hclk_delay 1]
+    } elseif {$gap < -$hclk_delay_tolerance} {
+      set means [remove_hclk_delay]
+    } else {
+      break
+    }
   }
 }
 puts [format "hclk delay buffers: %d, mean register arrival: clk %.1f ps, hclk %.1f ps" \
