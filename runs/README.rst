@@ -130,9 +130,19 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 49.8% of the core with macros
      - `r11_second_pass.rst`
+   * - R12
+     - 85e7064
+     - clock tree to GDS on R11's placement, and the whole sign-off
+     - +34.7 (sign-off, extracted)
+     - 0
+     - func +1.7 ps at FF; shift -20.8 ps at SS
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 49.9% of the core with macros
+     - `r12_clock_fixes.rst`
 
 
-``runs/signoff.csv`` holds the figures of R11 as written by
+``runs/signoff.csv`` holds the figures of R12 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
 

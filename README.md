@@ -18,33 +18,33 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R11 (`make signoff` on the flow of commit
-d8b45f4); the records are in [runs/](runs/README.rst).
+Routed figures come from run R12 (`make signoff` on the flow of commit
+85e7064); the records are in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +42.1 ps at SS (sign-off, extracted) | R11 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R11 |
-| hold | every corner, 8 ps uncertainty | met in `func` (+4.4 ps at FF); `shift` misses by 19.6 ps at SS on one scan input path (open) | R11 |
-| clock pin slew | at most 60 ps at TT | 80.9 ps on 45 of 9,602 clock pins (open) | R11 |
-| pin slew | at most 0.32 ns | met at every corner | R11 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R11 |
-| SLVT share | at most 32% | 2.9% of logic cells after the ECO (`scripts/check_layout.tcl`) | R11 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +34.7 ps at SS (sign-off, extracted) | R12 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R12 |
+| hold | every corner, 8 ps uncertainty | met in `func` (+1.7 ps at FF); `shift` misses by 20.8 ps at SS on one scan input path (open) | R12 |
+| clock pin slew | at most 60 ps at TT | 38.3 ps worst | R12 |
+| pin slew | at most 0.32 ns | 0.360 ns worst, on 15 to 18 pins of one scan-enable net (open) | R12 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R12 |
+| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R12 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R11 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.8% of the core with macros when routed | R11 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R11 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R11 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R11 |
-| clock tree | macros tapped early, port registers near the mean | every macro 13 to 39 ps ahead of the clk register mean; port skew 43.8 ps (sign-off) | R11 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R11 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R11 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R11 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.29% worst rail at 102.9 mW (an estimate: the SRAMs have only the specification's power figures) | R11 |
-| DRC, LVS | no error beyond a stock block's | both pass | R11 |
-| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R11 |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R12 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.9% of the core with macros when routed | R12 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R12 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R12 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R12 |
+| clock tree | macros tapped early, port registers near the mean | every macro 20 to 42 ps ahead of the clk register mean; clock skew 53.5 ps, port skew 35.4 ps (sign-off) | R12 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R12 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R12 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R12 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.2 mW (an estimate: the SRAMs have only the specification's power figures) | R12 |
+| DRC, LVS | no error beyond a stock block's | both pass | R12 |
+| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R12 |
 
 The design is **not signed off**. The block is routed, filled and streamed
 to GDS, and the hand-off views are written, but sign-off still fails on the
@@ -52,11 +52,11 @@ two items in `signoff/pending`.
 
 Open items:
 
-- hold in the `shift` mode: the hclk delay chain leaves the hclk registers
-  33 ps after the clk mean, so scan input 14 reaches the hclk register that
-  starts its chain 19.6 ps too early at SS
-- clock-pin slew at the typical corner behind six gate clones whose
-  registers spread over 78 to 109 um
+- hold in the `shift` mode: scan input 14 reaches the hclk register that
+  starts its chain 20.8 ps too early at SS; routed extraction took about
+  25 ps from the hold that global-route repair had left on the path
+- pin slew over 0.32 ns on 15 to 18 of the 33 SE pins of one scan-enable
+  net, whose driver is already the strongest SLVT buffer
 - one surviving control mutant (an advance held on after the last entry of
   an expansion pass) changes only clock-gate activity and no port; no
   port-level test can catch it, and it stays listed as a weakness
@@ -64,10 +64,10 @@ Open items:
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the full passes of R10 and R11 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R12 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
-a report, a review or a failing test. Neither full pass called for an RTL
+a report, a review or a failing test. None of these passes called for an RTL
 change. Coverage (99.6% of lines, 99.5% of branches) runs in CI.
 
 ## Layout of the repository
