@@ -106,8 +106,8 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit d8b45f4 with an empty HOME took 20 min 37 s on 6 threads,
-beside a detailed-routing run, and passed.
+clone of commit e8e02ab with an empty HOME took 21 min 28 s on 8 threads and
+passed.
 
 ## Full build and sign-off
 
