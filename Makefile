@@ -39,10 +39,10 @@ $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/scan.sum: flow/scan.tcl flow/config.tcl $(FLOW_DIR)/place.odb FORCE
 $(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/scan.odb FORCE
-$(STAMPS)/cts.sum: flow/cts.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
-$(STAMPS)/groute.sum: flow/groute.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
+$(STAMPS)/groute.sum: flow/groute.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
-$(STAMPS)/eco.sum: flow/eco.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
+$(STAMPS)/eco.sum: flow/eco.tcl flow/hold_margins.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
 $(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco.odb FORCE
 $(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
 $(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/flow_constraints.tcl
+source flow/hold_margins.tcl
 set_thread_count $thread_count
 
 # slow corner for setup, fast corner for hold
@@ -402,6 +403,7 @@ detailed_placement
 
 set ::clock_tree_built 1
 read_flow_constraints
+apply_scan_input_hold_margin
 estimate_parasitics -placement
 report_clock_skew -digits 1
 write_db $flow_dir/cts_tree.odb

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/flow_constraints.tcl
+source flow/hold_margins.tcl
 set_thread_count $thread_count
 
 define_corners slow fast
@@ -13,6 +14,7 @@ foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
 read_db $flow_dir/route.odb
 set ::clock_tree_built 1
 read_flow_constraints
+apply_scan_input_hold_margin
 set block [ord::get_db_block]
 set db [ord::get_db]
 
