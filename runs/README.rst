@@ -140,9 +140,19 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 49.9% of the core with macros
      - `r12_clock_fixes.rst`
+   * - R13
+     - 64c4dd3
+     - every stage from a clean build folder, and the whole sign-off
+     - +36.1 (sign-off, extracted)
+     - 0
+     - both modes met, +0.8 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r13_hold_margins.rst`
 
 
-``runs/signoff.csv`` holds the figures of R12 as written by
+``runs/signoff.csv`` holds the figures of R13 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
 

@@ -18,53 +18,57 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R12 (`make signoff` on the flow of commit
-85e7064); the records are in [runs/](runs/README.rst).
+Routed figures come from run R13 (`make signoff` from a clean build folder
+with the flow of commit 64c4dd3); the records are in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +34.7 ps at SS (sign-off, extracted) | R12 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R12 |
-| hold | every corner, 8 ps uncertainty | met in `func` (+1.7 ps at FF); `shift` misses by 20.8 ps at SS on one scan input path (open) | R12 |
-| clock pin slew | at most 60 ps at TT | 38.3 ps worst | R12 |
-| pin slew | at most 0.32 ns | 0.360 ns worst, on 15 to 18 pins of one scan-enable net (open) | R12 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R12 |
-| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R12 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +36.1 ps at SS (sign-off, extracted) | R13 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R13 |
+| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +0.8 ps worst (sign-off, extracted) | R13 |
+| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R13 |
+| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R13 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R13 |
+| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R13 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R12 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 49.9% of the core with macros when routed | R12 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R12 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R12 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R12 |
-| clock tree | macros tapped early, port registers near the mean | every macro 20 to 42 ps ahead of the clk register mean; clock skew 53.5 ps, port skew 35.4 ps (sign-off) | R12 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R12 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R12 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R12 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.2 mW (an estimate: the SRAMs have only the specification's power figures) | R12 |
-| DRC, LVS | no error beyond a stock block's | both pass | R12 |
-| sign-off | `SIGNOFF PASS` | not signed off: see the open items | R12 |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R13 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R13 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R13 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R13 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R13 |
+| clock tree | macros tapped early, port registers near the mean | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.2 ps of the mean at SS (sign-off), clock skew 59.4 ps over the clk registers (`scripts/check_layout.tcl`) | R13 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R13 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R13 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R13 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R13 |
+| DRC, LVS | no error beyond a stock block's | both pass | R13 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R13 |
 
-The design is **not signed off**. The block is routed, filled and streamed
-to GDS, and the hand-off views are written, but sign-off still fails on the
-two items in `signoff/pending`.
+The design is signed off: R13 rebuilt every stage from a clean build folder
+and `signoff run signoff/sealskin_ofe.toml` (1.6d) ended with `SIGNOFF PASS`,
+and the project's own layout, scan, shift and reset checks passed on the same
+database. No item is left in `signoff/pending`, so the file is gone. The SRAM macros
+have typical-only timing views and only the specification's power figures,
+so timing through them, power and IR drop are estimates.
 
-Open items:
+Known weaknesses:
 
-- hold in the `shift` mode: scan input 14 reaches the hclk register that
-  starts its chain 20.8 ps too early at SS; routed extraction took about
-  25 ps from the hold that global-route repair had left on the path
-- pin slew over 0.32 ns on 15 to 18 of the 33 SE pins of one scan-enable
-  net, whose driver is already the strongest SLVT buffer
 - one surviving control mutant (an advance held on after the last entry of
-  an expansion pass) changes only clock-gate activity and no port; no
-  port-level test can catch it, and it stays listed as a weakness
+  an expansion pass) changes only clock-gate activity and no port. A
+  white-box check on the sequencer's advance catches it in RTL simulation,
+  but sign-off's mutant runs simulate a flattened netlist that keeps no
+  internal names, so the check cannot be placed there; the mutant stays a
+  survivor within the mutant bars
+- the hold slack left is small: +0.8 ps at FF on
+  `u_average.out_luma[27]_reg` to `u_average.out_luma[10]_reg/SI` (a scan
+  path) and +7.8 ps at SS in `shift` on a synchronizer input
 
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the passes of R10 to R12 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R13 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
 a report, a review or a failing test. None of these passes called for an RTL
@@ -82,7 +86,7 @@ change. Coverage (99.6% of lines, 99.5% of branches) runs in CI.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configuration and locked limits |
 | `runs/` | the table of runs, run records and the layout picture |
 
 ## Tools
