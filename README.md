@@ -110,7 +110,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit e8e02ab with an empty HOME took 21 min 28 s on 8 threads and
+clone of commit f114d0a with an empty HOME took 11 min 27 s on 8 threads and
 passed.
 
 ## Full build and sign-off
@@ -127,6 +127,6 @@ own checks: `scripts/check_layout.tcl` (SLVT share, clock gating,
 utilization, pins, window read nets, clock latency and skew, macro clock
 arrival), `scripts/check_scan.tcl`, the scan shift simulation
 `scripts/scan_shift.sh` on the routed netlist and `scripts/reset_xcheck.sh`.
-It takes about two and a half hours on 8 threads and needs about 24 GB for
+It took about two hours on 8 threads in R13 and needs about 24 GB for
 detailed routing. Stages rerun only when the content of their inputs
 changes. `make picture` redraws `runs/layout.png`.
