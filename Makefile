@@ -16,7 +16,7 @@ KLAYOUT ?= klayout
 CORNERS := slow typical fast
 VIEWS := $(FLOW_DIR)/views
 
-.PHONY: synth floorplan pdn place scan resize cts groute route eco final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff picture clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
+.PHONY: synth floorplan pdn place scan resize cts groute route eco eco-hold final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff picture clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -28,6 +28,7 @@ cts: $(FLOW_DIR)/cts.odb
 groute: $(FLOW_DIR)/groute.odb
 route: $(FLOW_DIR)/route.odb
 eco: $(FLOW_DIR)/eco.odb
+eco-hold: $(FLOW_DIR)/eco_hold.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
 views: $(VIEWS)/sealskin_ofe.lef $(CORNERS:%=$(VIEWS)/sealskin_ofe_%.lib) $(VIEWS)/sealskin_ofe.v $(VIEWS)/sealskin_ofe.sdc
@@ -43,7 +44,8 @@ $(STAMPS)/cts.sum: flow/cts.tcl flow/hold_margins.tcl flow/config.tcl constraint
 $(STAMPS)/groute.sum: flow/groute.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
 $(STAMPS)/eco.sum: flow/eco.tcl flow/hold_margins.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
-$(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco.odb FORCE
+$(STAMPS)/eco_hold.sum: flow/eco_hold.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/eco.odb FORCE
+$(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco_hold.odb FORCE
 $(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
 $(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE
 
@@ -82,6 +84,10 @@ $(FLOW_DIR)/route.odb: $(STAMPS)/route.sum
 $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+
+# hold buffers on the routed design, with the wires of the nets they touch routed again
+$(FLOW_DIR)/eco_hold.odb: $(STAMPS)/eco_hold.sum
+	$(OPENROAD_RUN) flow/eco_hold.tcl > $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }
 
 # fill, then the database, DEF, netlists and SDC of the finished block, all from one session
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc &: $(STAMPS)/final.sum

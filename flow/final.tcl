@@ -1,7 +1,7 @@
 source flow/config.tcl
 set_thread_count $thread_count
 read_libraries
-read_db $flow_dir/eco.odb
+read_db $flow_dir/eco_hold.odb
 
 # fill without decap, whose metal could break spacing to the routed wires
 set fillers {}
@@ -38,7 +38,7 @@ if {$cell_area != $row_area} {
     [expr {double($cell_area) / $dbu / $dbu}] [expr {double($row_area) / $dbu / $dbu}]]
 }
 if {$taps == 0} {
-  error "no tap cells in $flow_dir/eco.odb"
+  error "no tap cells in $flow_dir/eco_hold.odb"
 }
 puts "rows full, $taps taps"
 

@@ -1,0 +1,109 @@
+source flow/config.tcl
+source flow/flow_constraints.tcl
+set_thread_count $thread_count
+
+define_corners slow fast
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach lib [concat [cell_libs SS {L R SL}] [macro_views lib]] {
+  read_liberty -corner slow $lib
+}
+foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
+  read_liberty -corner fast $lib
+}
+read_db $flow_dir/eco.odb
+set ::clock_tree_built 1
+read_flow_constraints
+read_spef $flow_dir/route.spef
+set block [ord::get_db_block]
+
+# hold buffers on the routed design
+# Flat timing of this block inside the SoC can read hold 4 to 6 ps worse than the block alone,
+# and R13 signed off with only 0.8 ps left at FF, so every endpoint is brought to 10 ps on the
+# extracted routes. The scan inputs' flow-only margin is not applied here, since this stage
+# measures against the constraints that sign-off uses.
+set hold_margin 10
+set setup_guard 60
+set hold_buffer BUFx2_ASAP7_75t_R
+set buffer_limit 600
+
+set report $report_dir/eco_hold_timing.rpt
+sta::redirect_file_begin $report
+puts "corners slow (SS) and fast (FF), scan_en free, extracted parasitics before the hold buffers"
+report_worst_slack -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
+sta::redirect_file_end
+
+# endpoints under the margin; the pins are read before any slack query, which frees the paths
+set pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+  lappend pins [[$path_end vertex] pin]
+}
+set targets {}
+set skipped {}
+foreach pin [lsort -unique $pins] {
+  set name [get_full_name $pin]
+  if {[get_property $pin is_port]} {
+    lappend skipped "$name (port)"
+    continue
+  }
+  set setup_slack [get_property $pin slack_max]
+  set hold_slack [get_property $pin slack_min]
+  if {$setup_slack < $setup_guard} {
+    lappend skipped [format "%s (setup %.1f ps)" $name $setup_slack]
+    continue
+  }
+  dict set targets $name $hold_slack
+}
+puts "eco_hold: [dict size $targets] endpoints under $hold_margin ps, [llength $skipped] left for lack of setup slack"
+foreach item $skipped {
+  puts "eco_hold: left $item"
+}
+if {[dict size $targets] > $buffer_limit} {
+  error "[dict size $targets] endpoints under the hold margin, more than the $buffer_limit this stage will route"
+}
+
+# the placed cells stay where they are; only the new buffers are legalized
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+set touched {}
+set count 0
+dict for {name slack} $targets {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  set location [[$iterm getInst] getLocation]
+  insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list [ord::dbu_to_microns [lindex $location 0]] \
+    [ord::dbu_to_microns [lindex $location 1]]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+  dict set touched [$net getName] 1
+  incr count
+}
+puts "eco_hold: $count buffers inserted"
+detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+
+# the touched nets lose their wires and are routed again
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[dict exists $touched $name] || [string match eco_hold_net_* $name]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion.rpt
+
+detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
+
+write_db $flow_dir/eco_hold.odb
