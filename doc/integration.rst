@@ -55,6 +55,10 @@ ports                        clock     input delay output delay
 
 The budgets count from the mean clock arrival at the port registers.
 
+Hold inside the block is closed with at least 10 ps to spare at the slow,
+typical and fast corners, which leaves room for flat timing at the top to
+read internal paths a few picoseconds worse than the block's own analysis.
+
 Power
 -----
 

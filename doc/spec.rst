@@ -560,3 +560,9 @@ every stream data and valid signal has a register at the pin, and
 ``m_axis_out_tready`` has about 500 ps to load the output register. AHB-Lite
 signals have 1.25 ns each way against ``hclk``. The macros have only a
 typical timing view, so their 218 ps read is derated by 10%.
+
+Inside the block every hold check keeps at least 10 ps at every corner on the
+block's own extraction. Flat timing of the block inside the SoC can read hold
+a few picoseconds worse than the block alone, so a path that only just meets
+here could fail at the top. The last ECO stage therefore puts a buffer in
+front of each endpoint below that margin and routes the touched nets again.

@@ -150,11 +150,34 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r13_hold_margins.rst`
+   * - R14
+     - 6912656
+     - every stage from a clean build folder on a new machine, and the whole sign-off
+     - +36.1 (sign-off, extracted)
+     - 0
+     - both modes met, +0.8 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r15_hold_eco.rst`
+   * - R15
+     - 1578f9a
+     - hold ECO on R14's routed database, then GDS, views and the whole sign-off
+     - +36.1 (sign-off, extracted)
+     - 0
+     - both modes met, +10.9 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r15_hold_eco.rst`
 
 
-``runs/signoff.csv`` holds the figures of R13 as written by
+``runs/signoff.csv`` holds the figures of R15 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
+
+``own_check_faults.rst`` records each of the project's own checks run once
+on an input with known faults.
 
 RTL freeze
 ----------

@@ -1,0 +1,103 @@
+Own checks on bad inputs
+========================
+
+Each of the project's own checks was run once on an input with known faults,
+to see that it fails and names them. The bad inputs were made from the
+databases and netlists of R14 in a scratch folder, outside the repository,
+and each check was run with ``FLOW_DIR`` (or its database variable) pointing
+there. The good inputs of the same run pass every check (R14).
+
+============================ ====================================== =============================
+check                        bad input                              result
+============================ ====================================== =============================
+``scripts/check_floorplan``  scan database with window macro         6 items fail, exit 1
+                             ``u_bank00_hi`` turned to MX and
+                             ``s_axis_cur_tdata[3]`` and ``[4]``
+                             swapped on the south edge
+``scripts/check_scan``       same database with the SI pins of one   4 items fail, exit 1
+                             flop in chain 4 and one in chain 14
+                             exchanged
+``flow/check_place`` (CI)    placed database with that macro turned  func fails 2 items, then 3
+                             and its VDD pin disconnected; a         items, exit 1
+                             ``set_false_path`` to a missing pin and
+                             no output delay on the result stream
+``scripts/check_layout``     R14's threshold-voltage ECO database     6 items fail, exit 1
+                             with 40% of the logic cells moved to
+                             SLVT, the flops of the largest clock
+                             gates (1,408) moved to the gates' input
+                             clock, the cell after window read pin
+                             ``rdata_out[49]`` moved 150 um east,
+                             ``m_axis_out_tdata[5]`` moved to the
+                             west edge, the touched nets routed
+                             again, and one cell left unplaced
+``scripts/check_layout``     R14's final database with the buffer    every timing item fails,
+                             in front of ``u_bank00_lo``'s clock     exit 1
+                             pins swapped for ``HB4xp67``, a delay
+                             cell of another footprint
+``scripts/reset_xcheck``     the synthesized netlist run with        fails, exit 1
+                             ``+no_reset``
+``scripts/scan_shift``       routed netlist with the SE pin of       chain 0 fails, exit 1
+                             ``u_solve.correction[0]_reg`` tied low
+gather latency assertion     RTL copy with the gather queue written  every bench run fails
+(bench)                      from ``valid[6]``, one cycle early
+IR feed points (``make       committed feed points with one VDD      ``diff`` fails, exit 1
+signoff``)                   point moved by 1 um
+============================ ====================================== =============================
+
+The lines that the checks printed::
+
+  FAIL  u_window.u_bank00_hi.u_macro inside the core
+  FAIL  u_window.u_bank00_hi.u_macro orientation MX, planned R0
+  FAIL  bank 00 pair faces a 12.38 um pin channel
+  FAIL  macro keep-outs of 2.16 um hold no row or cell (457 found)
+  FAIL  south edge holds the DMA order from west to east {s_axis_cur_tdata[4] out of order}
+  FAIL  south pins at about 0.35 um pitch (3 steps off)
+  check_floorplan: 6 failed
+
+  FAIL  chain 4 from scan_in[4] to scan_out[4]: scan_out[4] leads back to scan_in[14]
+  FAIL  chain 14 from scan_in[14] to scan_out[14]: scan_out[14] leads back to scan_in[4]
+  FAIL  16 chains traced from scan_in to scan_out
+  FAIL  chain lengths 0 to 600 within 10% (599 600 600 600 0 600 600 600 599 600 600 600 600 600 0 600)
+  check_scan: 4 failed
+
+  FAIL  func constraints match their objects {[WARNING STA-0363] pin 'u_solve.no_such_reg/D' not found.} ...
+  FAIL  every endpoint is timed in some mode (68 untimed: {m_axis_out_tdata[0]} ...)
+  check_place func: 2 failed
+  FAIL  u_window.u_bank00_hi.u_macro legal (inside core 0, fixed 1, overlaps {})
+  FAIL  cells legally placed
+  FAIL  every supply pin is on a net (1 loose: u_window.u_bank00_hi.u_macro/VDD)
+  check_place func: 3 failed
+
+  FAIL slvt_share 35.8%, 25048 of 70051 logic cells on _SL masters (above the 32% limit)
+  FAIL clock_gated_share 82.4%, 7910 of 9598 flip-flops behind a clock gate (below the 90% target)
+  FAIL utilization 50.36% cells and macros, ... (1 instances unplaced, first fault_unplaced)
+  FAIL pins 329 south pins in the DMA order on M5, ... (1 problems, first m_axis_out_tdata[5] off the south edge in M5)
+  FAIL window_read_nets worst 301.4 um from u_window.u_bank01_lo.u_macro/rdata_out[49] to u_gather.g4_bank[1][49]_reg ...
+  FAIL clock_skew clk 102.8 ps over registers, ... (clk skew over registers above 100 ps)
+  check_layout: 6 failed
+
+  FAIL macro_clock_arrival u_window.u_bank00_lo.u_macro wclk 745.9, rclk 745.9, clk register mean 299.5 ps
+       (1 of 1099 clock nets without full parasitics, wclk and rclk later than the register mean)
+  check_layout: 12 failed
+
+  XCHECK FAIL: 200 cycles with an unknown control output
+
+  chain  0: length 599, inverts 1, 129 bits compared, 62 mismatches
+  FAIL scan_shift: 1 of 16 chains shifted wrong bits
+
+  %Error: ofe_gather.sv:568: Assertion failed in ofe_tb.dut.u_gather: gather latency is not 8 cycles
+
+In the first ``check_layout`` trial the clock latency item and every macro's
+arrival still passed, since the ungated flops sat on the gates' own input
+nets and no macro became late. The second trial made one macro late, but
+its swapped cell no longer matched the routed pins, so one clock net lost
+its parasitics and every timing item failed for that reason as well as for
+the late macro. No trial made the latency item fail on its figures alone,
+because that item has no limit of its own and fails only on missing
+parasitics, constraints or clocks.
+
+Not tried on a bad input: the shift-mode half of ``check_place`` (the bad
+constraints were put in the functional file only, and the shift run
+passed), the scan-flop and clock-gating items of ``check_floorplan``, and
+the chain items of ``check_scan`` on lockup latches, SE and synchronizer
+ends.

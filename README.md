@@ -18,36 +18,39 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R13 (`make signoff` from a clean build folder
-with the flow of commit 64c4dd3); the records are in [runs/](runs/README.rst).
+Routed figures come from run R15: `make signoff` with the flow of commit
+1578f9a, which took R14's clean rebuild (commit 6912656) through the new
+hold ECO stage and everything after it. The records are in
+[runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +36.1 ps at SS (sign-off, extracted) | R13 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R13 |
-| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +0.8 ps worst (sign-off, extracted) | R13 |
-| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R13 |
-| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R13 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R13 |
-| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R13 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +36.1 ps at SS (sign-off, extracted) | R15 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R15 |
+| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +10.9 ps worst (sign-off, extracted) | R15 |
+| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R15 |
+| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R15 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R15 |
+| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R15 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R13 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R13 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R13 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R13 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R13 |
-| clock tree | macros tapped early, port registers near the mean | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.2 ps of the mean at SS (sign-off), clock skew 59.4 ps over the clk registers (`scripts/check_layout.tcl`) | R13 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R13 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R13 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R13 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R13 |
-| DRC, LVS | no error beyond a stock block's | both pass | R13 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R13 |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R15 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R15 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R15 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R15 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R15 |
+| clock tree | macros tapped early, port registers near the mean | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.3 ps of the mean at SS (sign-off), clock skew 59.7 ps over the clk registers (`scripts/check_layout.tcl`) | R15 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R15 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R15 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R15 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R15 |
+| DRC, LVS | no error beyond a stock block's | both pass | R15 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R15 |
 
-The design is signed off: R13 rebuilt every stage from a clean build folder
-and `signoff run signoff/sealskin_ofe.toml` (1.6d) ended with `SIGNOFF PASS`,
+The design is signed off: R14 rebuilt every stage from a clean build folder,
+R15 added the hold ECO on its routed database, and `signoff run
+signoff/sealskin_ofe.toml` (1.6d) on R15 ended with `SIGNOFF PASS`,
 and the project's own layout, scan, shift and reset checks passed on the same
 database. No item is left in `signoff/pending`, so the file is gone. The SRAM macros
 have typical-only timing views and only the specification's power figures,
@@ -61,14 +64,14 @@ Known weaknesses:
   but sign-off's mutant runs simulate a flattened netlist that keeps no
   internal names, so the check cannot be placed there; the mutant stays a
   survivor within the mutant bars
-- the hold slack left is small: +0.8 ps at FF on
-  `u_average.out_luma[27]_reg` to `u_average.out_luma[10]_reg/SI` (a scan
-  path) and +7.8 ps at SS in `shift` on a synchronizer input
+- the 10 ps of hold margin kept inside the block allows for flat timing at
+  the SoC top reading a few picoseconds worse; no SoC top exists here, so
+  that allowance is not measured on this block
 
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the passes of R10 to R13 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R15 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
 a report, a review or a failing test. None of these passes called for an RTL
@@ -120,13 +123,16 @@ make signoff
 ```
 
 This rebuilds every stage from the sources (synth, floorplan, pdn, place,
-scan, resize, cts, groute, route, eco, final, gds, views), checks that the
+scan, resize, cts, groute, route, eco, eco-hold, final, gds, views), checks that the
 committed IR-drop feed points still match the grid, runs `signoff run
 signoff/sealskin_ofe.toml` into `build/signoff/full` and then the project's
 own checks: `scripts/check_layout.tcl` (SLVT share, clock gating,
 utilization, pins, window read nets, clock latency and skew, macro clock
 arrival), `scripts/check_scan.tcl`, the scan shift simulation
 `scripts/scan_shift.sh` on the routed netlist and `scripts/reset_xcheck.sh`.
-It took about two hours on 8 threads in R13 and needs about 24 GB for
-detailed routing. Stages rerun only when the content of their inputs
+Each of the project's own checks was run once on an input with known faults
+and failed on it; [runs/own_check_faults.rst](runs/own_check_faults.rst)
+lists the inputs, the lines printed and what was not tried.
+It took 1 h 15 min on 8 threads in R14 (before the hold ECO stage, which
+added 18 minutes in R15) and needs about 26 GB for detailed routing. Stages rerun only when the content of their inputs
 changes. `make picture` redraws `runs/layout.png`.
