@@ -170,9 +170,19 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r15_hold_eco.rst`
+   * - R16
+     - e7c3940
+     - every stage, the hold ECO included, from a clean build folder, and the whole sign-off
+     - +36.1 (sign-off, extracted)
+     - 0
+     - both modes met, +10.9 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r15_hold_eco.rst`
 
 
-``runs/signoff.csv`` holds the figures of R15 as written by
+``runs/signoff.csv`` holds the figures of R16 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
 

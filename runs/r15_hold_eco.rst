@@ -1,5 +1,5 @@
-R14 and R15: clean rebuild and a hold ECO
-=========================================
+R14 to R16: clean rebuild and a hold ECO
+========================================
 
 R14 rebuilt every stage from an empty build folder on a new machine with the
 flow of commit 6912656 (8 threads, ``make signoff THREADS=8
@@ -41,8 +41,8 @@ again (incremental global route, then detailed route). On R14's database::
   [INFO DRT-0199]   Number of violations = 0.
   [INFO DRT-0267] cpu time = 01:39:38, elapsed time = 00:14:03, memory = 23431.88 (MB), peak = 25519.14 (MB)
 
-The first pass of detailed routing left 147 markers near the new buffers,
-and the later passes cleared them. A separate extraction of the result read
+The first pass of detailed routing left 147 markers, and the later passes
+cleared them. A separate extraction of the result read
 +10.1 ps worst hold and +36.1 ps setup with the flow constraints.
 
 R15 reran the flow from this stage on (eco_hold, final, GDS, views), then
@@ -75,6 +75,11 @@ utilization 50.37% with macros, pins, window read nets 67.1 um worst, clk
 skew 59.7 ps over the registers, every macro 21 to 43 ps ahead of the
 register mean, 16 chains of 599 or 600, the shift simulation of the routed
 netlist and the four-state reset check.
+
+R16 then ran ``make signoff`` at commit e7c3940 from an empty build folder,
+so that every stage, this one included, came from the committed files. It
+took 1 h 27 min on 8 threads, inserted the same 49 buffers, and sign-off and
+the own checks gave R15's figures (wire 365,248 um) with ``SIGNOFF PASS``.
 
 Not checked: flat timing of the block inside an SoC top, for which no top
 exists here, so the 10 ps margin rests on the tool notes' figure rather than

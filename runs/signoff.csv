@@ -14,4 +14,4 @@ sealskin_ofe,power_mw,103.281
 sealskin_ofe,setup_slack_ns,0.036113
 sealskin_ofe,synth_cells,60720
 sealskin_ofe,timed_endpoints,52567
-sealskin_ofe,wire_length_um,365247
+sealskin_ofe,wire_length_um,365248
