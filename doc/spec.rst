@@ -538,6 +538,21 @@ after the tree is built. Each buffer is fed from the nearby tree net that
 brings the macro's clock nearest to 20 ps ahead of the mean register
 arrival. That covers part of the macros' 50 ps hold and helps the read path.
 
+The finished trees must meet the targets below. Arrivals are late rising
+arrivals at SS with the block's own extraction and the functional
+constraints. The insertion limit keeps the block's share of an SoC path's
+clock pessimism small, since 5% of 350 ps is under 18 ps.
+
+===================================== ======================================
+quantity                              target
+===================================== ======================================
+mean ``clk`` arrival at the registers at most 350 ps
+``clk`` skew over the registers       at most 100 ps, latest minus earliest
+mean ``hclk`` arrival                 20 ps before to 10 ps after the ``clk``
+                                      mean
+each macro clock pin                  ahead of the ``clk`` register mean
+===================================== ======================================
+
 The power grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are
 the block's supply pins and meet the SoC's M8 straps from above. Signals
 route on M2 to M7.

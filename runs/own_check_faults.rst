@@ -92,12 +92,82 @@ arrival still passed, since the ungated flops sat on the gates' own input
 nets and no macro became late. The second trial made one macro late, but
 its swapped cell no longer matched the routed pins, so one clock net lost
 its parasitics and every timing item failed for that reason as well as for
-the late macro. No trial made the latency item fail on its figures alone,
-because that item has no limit of its own and fails only on missing
-parasitics, constraints or clocks.
+the late macro. At that time the latency item had no limit of its own.
 
-Not tried on a bad input: the shift-mode half of ``check_place`` (the bad
-constraints were put in the functional file only, and the shift run
-passed), the scan-flop and clock-gating items of ``check_floorplan``, and
-the chain items of ``check_scan`` on lockup latches, SE and synchronizer
-ends.
+Second set
+----------
+
+The specification now gives the clock trees their targets (mean ``clk``
+insertion, skew, the ``hclk`` mean against the ``clk`` mean, macros ahead),
+and ``check_layout`` holds the latency item to them. The items that the
+first set left untried were then run on bad inputs made from R16's
+databases in the same way.
+
+============================ ====================================== =============================
+check                        bad input                              result
+============================ ====================================== =============================
+``scripts/check_layout``     R16's final database with a slow-corner ``clock_latency`` fails on its
+                             SPEF that adds 60 fF to the ``clk``     figures alone, every other
+                             port net and 30 fF to the ``hclk``      item passes, exit 1
+                             port net
+``scripts/check_scan``       R16's scan database with the lockup     the latch, SE and chain-end
+                             latch of chain 11 bypassed, the SE pin  items fail, and with them the
+                             of one flop in chain 0 moved to its D   item on flops outside a chain,
+                             net, and ``scan_out[9]`` moved to the   exit 1
+                             output of ``u_reset_sync.meta_reg``
+``scripts/check_floorplan``  R16's scan database with a plain        the layer, supply-pin, scan
+                             ``DFFHQNx1`` added, 2,070 flops moved   flop and clock-gating items
+                             to their gates' input clock, and an M8  fail, the other 54 pass, exit 1
+                             strap and M8 pin box on VDD
+``flow/check_place`` (CI),   the shift-mode constraints with a       the shift run fails, exit 1
+shift mode                   ``set_false_path`` to a missing pin
+                             and no output delay on ``scan_out``
+============================ ====================================== =============================
+
+The lines that the checks printed::
+
+  FAIL clock_latency clk min 387.5 max 447.2 mean 427.9 ps at 9458 registers, hclk min 377.1 max 389.1
+       mean 383.9 ps at 144 registers, ... hclk mean -44.0 ps from the clk mean
+       (clk mean insertion 427.9 ps above 350 ps, hclk mean -44.0 ps from the clk mean, outside -20 to +10 ps)
+  check_layout: 1 failed
+
+  FAIL  every one of 9598 scan flops is in a chain (16 outside): u_gather.g1_c1\[4\]_reg, ...
+  FAIL  every scan flop's SE comes from scan_en (1 not): u_stream_ref.spare_data\[45\]_reg
+  FAIL  each chain passes from hclk to clk at most once, through a latch on hclk (3 latches):
+        chain 11 hclk to clk before u_gather.g5_c1\[2\]_reg (latch on '')
+  FAIL  no chain ends on a synchronizer's first stage: 9 u_reset_sync.meta_reg
+  check_scan: 4 failed
+
+  FAIL  nothing routed above M7 VDD
+  FAIL  supply pins on M7 M8
+  FAIL  every flop is a scan flop (9598 scan, 1 plain)
+  FAIL  75.5% of flops behind clock gates (at least 90%)
+  check_floorplan: 4 failed
+
+  FAIL  shift constraints match their objects {[WARNING STA-0363] pin 'u_solve.no_such_reg/D' not found.} ...
+  note  0 endpoints are untimed in shift
+  check_place shift: 1 failed
+
+The missing ``scan_out`` output delay left no endpoint untimed, because the
+placed database that ``check_place`` reads has no chains yet and the
+``scan_out`` ports are still tied low there. Chains are stitched after
+placement, and their ports are timed by sign-off on the routed design.
+
+A scratch copy of the flow's configuration with the utilization set to
+0.50, the aspect to 1.5, the top signal layer to M8 and the chain balance
+to 20% made ``check_floorplan`` fail seven items on R16's good scan
+database::
+
+  FAIL  floorplan utilization setting 0.50
+  FAIL  outline aspect setting 1.5
+  FAIL  signal layers M2 to M8
+  FAIL  top signal layer M8 within the limit M7
+  FAIL  scan setting 16 chains within 20.0%
+  FAIL  utilization at the floorplan 46.98%
+  FAIL  outline 254.880 x 127.440 um, 2:1 with the long edge south
+  check_floorplan: 7 failed
+
+Not tried on a bad input: the scan shift simulation on a chain without its
+lockup latch. That simulation has no cell delays, so it cannot see the race
+that the latch prevents. ``check_scan`` holds the latches instead, and
+sign-off times the shift mode's hold.

@@ -559,10 +559,20 @@ foreach clock {clk hclk} {
   lappend figures [format "%s min %.1f max %.1f mean %.1f ps at %d registers" $clock [tcl::mathfunc::min {*}$times] \
     [tcl::mathfunc::max {*}$times] [dict get $means $clock] [llength $times]]
 }
-set figure "[join $figures {, }], late arrivals at SS, parasitics from $parasitics"
+set figure "[join $figures {, }], late arrivals at SS, parasitics from $parasitics, clk mean limit 350 ps"
 set problems $timing_problems
 if {[llength $unclocked]} {
   lappend problems "[llength $unclocked] register clock pins unclocked, first [lindex $unclocked 0]"
+}
+if {[dict exists $means clk] && [dict get $means clk] > 350.0} {
+  lappend problems [format "clk mean insertion %.1f ps above 350 ps" [dict get $means clk]]
+}
+if {[dict exists $means clk] && [dict exists $means hclk]} {
+  set offset [expr {[dict get $means hclk] - [dict get $means clk]}]
+  append figure [format ", hclk mean %+.1f ps from the clk mean" $offset]
+  if {$offset < -20.0 || $offset > 10.0} {
+    lappend problems [format "hclk mean %+.1f ps from the clk mean, outside -20 to +10 ps" $offset]
+  }
 }
 report_item clock_latency [expr {![llength $problems]}] $figure [join $problems {, }]
 

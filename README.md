@@ -40,7 +40,7 @@ records are in [runs/](runs/README.rst).
 | pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R16 |
 | layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R16 |
 | clock gating | throughout | 97.1% of flip-flops behind clock gates | R16 |
-| clock tree | macros tapped early, port registers near the mean | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.3 ps of the mean at SS (sign-off), clock skew 59.7 ps over the clk registers (`scripts/check_layout.tcl`) | R16 |
+| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.3 ps of the mean at SS (sign-off); clk mean insertion 299.6 ps, skew 59.7 ps over the clk registers, hclk mean +5.6 ps from the clk mean (`scripts/check_layout.tcl`) | R16 |
 | scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R16 |
 | reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R16 |
 | RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R16 |
