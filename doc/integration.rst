@@ -56,15 +56,15 @@ ports                        clock     input delay output delay
 The budgets count from the mean clock arrival at the port registers.
 
 The block's clock trees add the insertion delays below (late arrivals at SS
-on the block's own extraction, run R16). The timing models carry each
+on the block's own extraction, run R17). The timing models carry each
 corner's delays in their arcs, so the SoC's tree can be balanced against the
 block through them.
 
 ========= ================================ ===========================
 clock     mean arrival at the registers    spread over the registers
 ========= ================================ ===========================
-``clk``   299.6 ps                         59.7 ps
-``hclk``  305.2 ps                         12.0 ps
+``clk``   299.9 ps                         59.0 ps
+``hclk``  305.3 ps                         11.9 ps
 ========= ================================ ===========================
 
 Hold inside the block is closed with at least 10 ps to spare at the slow,

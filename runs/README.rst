@@ -180,9 +180,19 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r15_hold_eco.rst`
+   * - R17
+     - ff314c9
+     - every stage again from an empty build folder, and the whole sign-off
+     - +44.8 (sign-off, extracted)
+     - 0
+     - both modes met, +10.6 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r17_repeat.rst`
 
 
-``runs/signoff.csv`` holds the figures of R16 as written by
+``runs/signoff.csv`` holds the figures of R17 as written by
 ``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
 check compares later runs with it.
 

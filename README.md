@@ -18,42 +18,41 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R16: `make signoff` from an empty build folder
-at commit e7c3940, whose flow is that of commit 1578f9a. R15, the same flow
-run from the hold ECO stage on R14's database, gave the same figures. The
-records are in [runs/](runs/README.rst).
+Routed figures come from run R17: `make signoff` from an empty build folder
+at commit ff314c9, whose flow is that of commit 1578f9a. R16, an earlier
+rebuild with the same flow, signed off with figures within a few
+picoseconds of these. The records are in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +36.1 ps at SS (sign-off, extracted) | R16 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R16 |
-| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +10.9 ps worst (sign-off, extracted) | R16 |
-| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R16 |
-| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R16 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R16 |
-| SLVT share | at most 32% | 2.7% of logic cells after the ECO (`scripts/check_layout.tcl`) | R16 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +44.8 ps at SS (sign-off, extracted) | R17 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R17 |
+| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R17 |
+| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R17 |
+| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R17 |
+| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R17 |
+| SLVT share | at most 32% | 2.7% of logic cells (1,887 of 70,103) after the ECO (`scripts/check_layout.tcl`) | R17 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R16 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R16 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R16 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R16 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R16 |
-| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.3 ps of the mean at SS (sign-off); clk mean insertion 299.6 ps, skew 59.7 ps over the clk registers, hclk mean +5.6 ps from the clk mean (`scripts/check_layout.tcl`) | R16 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R16 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R16 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R16 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R16 |
-| DRC, LVS | no error beyond a stock block's | both pass | R16 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R16 |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R17 |
+| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R17 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R17 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R17 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R17 |
+| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.6 ps of the mean at SS (sign-off); clk mean insertion 299.9 ps, skew 59.0 ps over the clk registers, hclk mean +5.4 ps from the clk mean (`scripts/check_layout.tcl`) | R17 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R17 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R17 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R17 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.29% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R17 |
+| DRC, LVS | no error beyond a stock block's | both pass | R17 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R17 |
 
-The design is signed off: R14 rebuilt every stage from a clean build folder,
-R15 added the hold ECO on its routed database, R16 rebuilt everything with
-that stage from an empty build folder, and `signoff run
-signoff/sealskin_ofe.toml` (1.6d) on R16 ended with `SIGNOFF PASS`,
-and the project's own layout, scan, shift and reset checks passed on the same
-database. No item is left in `signoff/pending`, so the file is gone. The SRAM macros
+The design is signed off: R17 rebuilt every stage, the hold ECO included,
+from an empty build folder, `signoff run signoff/sealskin_ofe.toml` (1.6d)
+on it ended with `SIGNOFF PASS`, and the project's own layout, scan, shift
+and reset checks passed on the same database. R16 had done the same with
+the same flow. No item is left in `signoff/pending`, so the file is gone. The SRAM macros
 have typical-only timing views and only the specification's power figures,
 so timing through them, power and IR drop are estimates.
 
@@ -72,7 +71,7 @@ Known weaknesses:
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the passes of R10 to R16 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R17 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
 a report, a review or a failing test. None of these passes called for an RTL
@@ -134,6 +133,8 @@ arrival), `scripts/check_scan.tcl`, the scan shift simulation
 Each of the project's own checks was run once on an input with known faults
 and failed on it; [runs/own_check_faults.rst](runs/own_check_faults.rst)
 lists the inputs, the lines printed and what was not tried.
-It took 1 h 27 min on 8 threads in R16 and needs about 26 GB for detailed
-routing. Stages rerun only when the content of their inputs
+It took 1 h 29 min on 8 threads in R17 and needs about 26 GB for detailed
+routing. Two rebuilds are not identical even at a fixed thread count,
+because the detailed placer's mirroring step varies slightly between runs
+(R16 and R17 part there, see runs/r17_repeat.rst). Stages rerun only when the content of their inputs
 changes. `make picture` redraws `runs/layout.png`.
