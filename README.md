@@ -113,7 +113,7 @@ endpoint, an unmatched constraint, an illegal macro or an unconnected
 supply), `signoff run --early` on the placed database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit e7c3940 with an empty HOME took 10 min 45 s on 8 threads and
+clone of commit 7587797 with an empty HOME took 10 min 2 s on 8 threads and
 passed.
 
 ## Full build and sign-off
