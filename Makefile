@@ -35,7 +35,7 @@ views: $(VIEWS)/sealskin_ofe.lef $(CORNERS:%=$(VIEWS)/sealskin_ofe_%.lib) $(VIEW
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
-$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl doc/interface.rst $(FLOW_DIR)/synth.v FORCE
+$(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl $(FLOW_DIR)/south_pins.txt $(FLOW_DIR)/synth.v FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/scan.sum: flow/scan.tcl flow/config.tcl $(FLOW_DIR)/place.odb FORCE
@@ -53,6 +53,11 @@ $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$* inputs changed"; fi
+
+# the pin order alone is taken from the interface document, so that other edits there leave the floorplan as it is
+$(FLOW_DIR)/south_pins.txt: flow/pin_order.tcl flow/config.tcl doc/interface.rst
+	@mkdir -p $(@D)
+	tclsh flow/pin_order.tcl > $@
 
 $(FLOW_DIR)/synth.v: $(STAMPS)/synth.sum
 	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -20 $(LOGS)/synth.log; exit 1; }
@@ -158,15 +163,17 @@ model-check:
 	python3 model/gen_cases.py $(FLOW_DIR)/cases > /dev/null
 	diff -r tests/cases $(FLOW_DIR)/cases
 
-# sign-off groups that need only the sources
-signoff-function:
-	signoff run signoff/sealskin_ofe.toml --only lock,design,bench,goals,mutants,coverage -j $(THREADS) --out build/signoff/function
+# sign-off groups that need only the sources, with the placement check on the scan-stitched database,
+# which measures the die for the outline goal
+signoff-function: $(FLOW_DIR)/scan.odb
+	signoff run signoff/sealskin_ofe.toml --only lock,design,bench,goals,mutants,coverage,placement \
+	  -D layout=$(FLOW_DIR)/scan.odb -j $(THREADS) --out build/signoff/function
 
 # constraints and taps of the placed design
 signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/sealskin_ofe.toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-check signoff-function ci-flow signoff-early reset-xcheck
+ci: model-check ci-flow signoff-function signoff-early reset-xcheck
 
 # four-state reset check of the synthesized netlist
 reset-xcheck: $(FLOW_DIR)/synth.v

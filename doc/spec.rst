@@ -180,7 +180,7 @@ The five fields ``g11``, ``g12``, ``g22``, ``f1`` and ``f2`` are averaged
 over a separable binomial window of ``AVG_TAPS`` taps, 3 as built
 (weights 1, 2, 1) or 5 (weights 1, 4, 6, 4, 1). The first synthesis gave
 74,067 cells with 5 taps and 71,827 with 3, so 3 taps came nearer the
-planned 52,000 cells and were chosen. Throughput does not depend on the
+first estimate of 52,000 cells and were chosen. Throughput does not depend on the
 choice. The vertical pass runs first,
 with rows clamped as above, then the horizontal pass over stripe columns
 ``x - 2`` to ``x + 2`` (``x - 1`` to ``x + 1`` and rows ``y - 1`` to ``y + 1``
@@ -329,6 +329,17 @@ module                    function
 ``ofe_regfile_128x64``    macro wrapper of the window register files
 ``ofe_ram_64x256``        macro wrapper of the averaging RAMs
 ========================= ======================================================================
+
+Size
+~~~~
+
+The block is planned at about 61,000 standard cells and ten macros. The
+first estimate was about 52,000 cells. The first synthesis with
+``AVG_TAPS`` at 3 gave 71,827 cells, and carry-save multipliers brought the
+frozen RTL to 60,720 (run R17). The estimate is exceeded mainly by the
+gather, the build and the solve, whose multipliers and the gather's delay
+line and queue are larger than planned (run R1). The specification's ceiling
+of 104,000 cells stands.
 
 Flow pass pipeline
 ~~~~~~~~~~~~~~~~~~

@@ -33,8 +33,11 @@ proc cell_libs {corner vts} {
   set files {}
   foreach vt $vts {
     set tag ${vt}VT
+    # The kit ships the RVT FF SIMPLE library twice, under two dates and byte for byte the same,
+    # so each group takes the earliest file only.
     foreach group {AO INVBUF OA SIMPLE} {
-      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib.gz]
+      set matches [lsort [glob $lib_dir/asap7sc7p5t_${group}_${tag}_${corner}_nldm_2*.lib.gz]]
+      lappend files [lindex $matches 0]
     }
     lappend files $lib_dir/asap7sc7p5t_SEQ_${tag}_${corner}_nldm_220123.lib
   }

@@ -152,7 +152,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 # pins
-set south_names [south_pin_order $interface_doc]
+set channel [open $flow_dir/south_pins.txt]
+set south_names [lsearch -all -inline -not -regexp [split [string trim [read $channel]] \n] {^#}]
+close $channel
 if {[llength $south_names] != $south_pin_count} {
   error "south pin order has [llength $south_names] pins, expected $south_pin_count"
 }

@@ -69,3 +69,9 @@ min = 1000
 figure = "hd_flow_pass_cycles"
 value = "40 * (52 * 1080 + bench_stripe_overhead_cycles)"
 max = 2300000
+
+# outline fixed at RTL freeze: 254.88 x 127.44 um, the 2:1 die that 47% utilization gave
+[[goal]]
+figure = "die_area_um2"
+min = 32481.0
+max = 32483.0

@@ -1,9 +1,13 @@
 include = ["signoff/sealskin_ofe.limits.toml", "signoff/sealskin_ofe.power.toml"]
 design = "design.json"
 
+# the layout that the layout checks read; CI points it at the placed, scan-stitched database
+[vars]
+layout = "build/flow/final.odb"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "$layout"
 gds = "build/flow/final.gds"
 
 [[macro]]

@@ -30,7 +30,7 @@ picoseconds of these. The records are in [runs/](runs/README.rst).
 | hold | every corner, 8 ps uncertainty | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R17 |
 | clock pin slew | at most 60 ps at TT | 39.2 ps worst | R17 |
 | pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R17 |
-| cells | about 52,000 (ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R17 |
+| cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R17 |
 | SLVT share | at most 32% | 2.7% of logic cells (1,887 of 70,103) after the ECO (`scripts/check_layout.tcl`) | R17 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
 | 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
