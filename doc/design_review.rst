@@ -27,7 +27,8 @@ reading of the plan.
        present and a place in the ten-entry queue behind G7, so it reaches the
        queue in fixed time.
      - RTL assertions on the gather latency and on fill against read order,
-       active in every bench run with stalls on all three streams
+       active in every bench run with stalls on all three streams; planted
+       faults ``gather_late`` and ``fill_early``
    * - DR-2
      - serious
      - The advance required a frame-1 beat, so the last pixels and the two
@@ -46,8 +47,9 @@ reading of the plan.
      - ``m_axis_out_tready`` loads the output register directly. The buffer
        has three entries and the advance assumes that no beat leaves in the
        current cycle.
-     - ``pixels_per_kcycle`` goal; random result stalls with a beat-count
-       scoreboard; placed timing of the tready path
+     - ``pixels_per_kcycle`` goal; frame-1 pacing in the bench passes without
+       stalls; random result stalls with a beat-count scoreboard; placed
+       timing of the tready path; planted fault ``gather_late_retimed``
    * - DR-4
      - serious
      - Clock gates enabled only by the advance gave gated valid bits no edge
@@ -70,7 +72,8 @@ reading of the plan.
        in the first hclk cycle after release was lost with an OKAY response.
      - ``ahb_hresetn`` is released synchronously and used directly as a
        synchronous reset, timed like the other AHB-Lite inputs.
-     - bench access in the first hclk cycle after the reset
+     - bench access in the first hclk cycle after the reset; planted fault
+       ``regs_reset_sync``
    * - DR-7
      - serious
      - With an odd stripe offset the window started on an odd image column,
@@ -92,7 +95,9 @@ reading of the plan.
        one.
      - The gather takes eight cycles from the port register and one of the
        nine stays spare.
-     - RTL assertion on the latency at exactly 8 cycles
+     - RTL assertion on the latency at exactly 8 cycles; frame-1 pacing in
+       the bench passes without stalls; planted faults ``gather_late`` and
+       ``gather_late_retimed``
    * - DR-10
      - minor
      - The solve had less than half of the area it needs under the
@@ -109,7 +114,7 @@ reading of the plan.
      - The relative sample actually taken travels down the delay line, and
        the build forms the mismatch from it.
      - ``flow_reach`` case with flows beyond the reach, bit-exact against the
-       model that follows the same rule
+       model that follows the same rule; planted fault ``raw_prior_flow``
    * - DR-12
      - serious
      - Right-hand terms that carried the whole displacement needed a scale of
@@ -135,7 +140,7 @@ reading of the plan.
      - An input's ``tready`` is 1 only while a pass that uses the stream runs
        and some of its beats remain.
      - rst_n-alone bench run with the DMA still presenting beats; a repeated
-       pass checked bit-exact
+       pass checked bit-exact; planted fault ``tready_idle``
    * - DR-15
      - serious
      - A register reset during a pass cleared BUSY while the core ran on, so a
@@ -143,7 +148,8 @@ reading of the plan.
      - BUSY includes the inverse of the synchronized core idle, whose
        synchronizer ignores the register reset. The core drops idle before it
        acknowledges.
-     - ahb_hresetn-alone bench run during a pass
+     - ahb_hresetn-alone bench run during a pass; planted fault
+       ``busy_no_idle``
    * - DR-16
      - serious
      - ``ahb_hresetn`` falling at the edge of a START could leave the held

@@ -108,8 +108,12 @@ and some of its beats are still to be accepted. The frame-1 stream also holds
 ``tready`` at 0 before the first beat of each stripe until the block can run
 that stripe: in a flow pass until the window holds the stripe's first 13
 rows, and in an expansion pass until the previous stripe's drain has entered
-the core. Within a stripe, frame-1 beats are then taken at one per cycle. The frame-2 stream is unused
-in an expansion pass. Between passes, and after a core reset, the block
+the core. Within a stripe, while every stream is ready, frame-1 beats are
+then taken at one per cycle. A flow stripe of fewer than 32 input columns is
+the exception: a pixel of row ``y`` needs window rows up to ``y + 12``, and a
+window row takes 32 frame-2 beats, so each later row of such a stripe may
+pause within its first three beats until its window row has arrived. The
+frame-2 stream is unused in an expansion pass. Between passes, and after a core reset, the block
 accepts no beat, whatever the DMA presents.
 
 Throughput is one frame-1 beat per cycle while every stream is ready. Each

@@ -103,3 +103,32 @@ scheme = "qualified"
 from = ["u_regs.cfg_width[*]_reg", "u_regs.cfg_height[*]_reg", "u_regs.cfg_flow_reg", "u_regs.cfg_lambda[*]_reg", "u_regs.cfg_shift[*]_reg"]
 to = ["u_sequencer.width[*]_reg", "u_sequencer.height[*]_reg", "u_sequencer.pass_flow_reg", "u_sequencer.lambda[*]_reg", "u_sequencer.build_shift[*]_reg"]
 reason = "the held configuration is stable from START until the acknowledge, and the core copies it only after the synchronized request"
+
+# planted faults, one per hazard of the design review
+[[fault]]
+patch = "tests/faults/gather_late.patch"
+fails = "bench:run/test=flow_reach,seed=3"
+
+[[fault]]
+patch = "tests/faults/fill_early.patch"
+fails = "bench:run/test=flow_reach,seed=3"
+
+[[fault]]
+patch = "tests/faults/raw_prior_flow.patch"
+fails = "bench:run/test=flow_reach,seed=3"
+
+[[fault]]
+patch = "tests/faults/tready_idle.patch"
+fails = "bench:run/test=exp_narrow,seed=1"
+
+[[fault]]
+patch = "tests/faults/busy_no_idle.patch"
+fails = "bench:run/test=ahb_reset,seed=8"
+
+[[fault]]
+patch = "tests/faults/regs_reset_sync.patch"
+fails = "bench:run/test=ahb_reset,seed=8"
+
+[[fault]]
+patch = "tests/faults/gather_late_retimed.patch"
+fails = "bench:run/test=workload"

@@ -11,6 +11,8 @@ module ofe_tb;
   localparam int FILL_ROWS = 13;
   localparam int WINDOW_ROWS = 16;
   localparam int EXPANSION_STRIPE_GAP = 105;
+  localparam int WINDOW_ROW_BEATS = 32;
+  localparam int FRAME1_SKID = 2;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
@@ -140,6 +142,8 @@ module ofe_tb;
   longint cycle = 0;
   longint stripe_first [MAX_STRIPES];
   longint stripe_last [MAX_STRIPES];
+  longint frame1_taken = -1;
+  int pacing_reported = -1;
   longint first_input_cycle = -1;
   longint last_result_cycle = -1;
   int pass_pixels_per_kcycle = 0;
@@ -406,7 +410,7 @@ module ofe_tb;
       end
     end
 
-    if (out_hold > 0 || out_block > 0) m_axis_out_tready = 0;
+    if (stalls && (out_hold > 0 || out_block > 0)) m_axis_out_tready = 0;
     else if (!stalls) m_axis_out_tready = 1;
     else m_axis_out_tready = !chance(ready_percent);
   end
@@ -449,6 +453,7 @@ module ofe_tb;
           && cycle - stripe_last[stripe - 1] != EXPANSION_STRIPE_GAP)
         fail($sformatf("expansion stripe %0d starts %0d cycles after the last beat of stripe %0d", stripe,
                        cycle - stripe_last[stripe - 1], stripe - 1));
+      check_pacing(stripe);
       if (cur_mark[cur_index][0]) stripe_first[cur_stripe[cur_index]] = cycle;
       if (cur_mark[cur_index][1]) stripe_last[cur_stripe[cur_index]] = cycle;
       if (first_input_cycle < 0) first_input_cycle = cycle;
@@ -457,6 +462,24 @@ module ofe_tb;
       cur_gap_age = 0;
       if (cur_index < cur_total) cur_gap = pick_gap(cur_mark[cur_index], int'(cur_stripe[cur_index]), cur_gap_ready);
     end
+  endfunction
+
+  // without stalls a stripe's frame-1 beats follow its first beat at one per cycle. A flow stripe narrower than a
+  // window row outruns frame-2, so each later row may wait for its window rows, which shows at the port within the
+  // row's first beats up to the skid depth.
+  function automatic void check_pacing(input int stripe);
+    int columns = output_columns(stripe) + 4;
+    int position = cur_index - cur_start[stripe];
+    int row = position / columns;
+    int column = position % columns;
+    bit row_wait = flow && columns < WINDOW_ROW_BEATS && row > 0 && column <= FRAME1_SKID;
+    if (!stalls && !ahead && !cur_mark[cur_index][0] && !row_wait && cycle != frame1_taken + 1
+        && pacing_reported != stripe) begin
+      pacing_reported = stripe;
+      fail($sformatf("%s pass without stalls: frame-1 stripe %0d row %0d column %0d taken %0d cycles late", case_name,
+                     stripe, row, column, cycle - frame1_taken - 1));
+    end
+    frame1_taken = cycle;
   endfunction
 
   function automatic void watch_frame2();
@@ -677,6 +700,8 @@ module ofe_tb;
     out_pending = 0;
     first_input_cycle = -1;
     last_result_cycle = -1;
+    frame1_taken = -1;
+    pacing_reported = -1;
     for (int s = 0; s < MAX_STRIPES; s++) begin
       stripe_first[s] = -1;
       stripe_last[s] = -1;
