@@ -87,12 +87,7 @@ step_done timing_report
 
 # detailed placement
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 step_done detailed_placement
 
-write_db $flow_dir/place.odb
-write_def $flow_dir/place.def
-
-save_image -width 2000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  $report_dir/place.png
+write_db $flow_dir/place_legal.odb
