@@ -16,7 +16,7 @@ KLAYOUT ?= klayout
 CORNERS := slow typical fast
 VIEWS := $(FLOW_DIR)/views
 
-.PHONY: synth floorplan pdn place scan resize cts groute route eco eco-hold final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff picture clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
+.PHONY: check-model synth floorplan pdn place scan resize cts groute route eco eco-hold final ci-flow check-floorplan check-scan scan-shift check-layout gds views power-sources signoff picture clean-flow model-check signoff-function signoff-early reset-xcheck ci FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -31,13 +31,14 @@ eco: $(FLOW_DIR)/eco.odb
 eco-hold: $(FLOW_DIR)/eco_hold.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds
-views: $(VIEWS)/sealskin_ofe.lef $(CORNERS:%=$(VIEWS)/sealskin_ofe_%.lib) $(VIEWS)/sealskin_ofe.v $(VIEWS)/sealskin_ofe.sdc
+views: $(VIEWS)/sealskin_ofe.lef $(CORNERS:%=$(VIEWS)/sealskin_ofe_%.lib) $(CORNERS:%=$(VIEWS)/sealskin_ofe_%_early.lib) $(VIEWS)/sealskin_ofe.v $(VIEWS)/sealskin_ofe_func.sdc \
+  $(VIEWS)/sealskin_ofe_shift.sdc $(VIEWS)/sealskin_ofe_pins.txt $(VIEWS)/sealskin_ofe_scan.txt
 
 # stage inputs, hashed by content so that a stage reruns only when one of them changes
 $(STAMPS)/synth.sum: flow/synth.tcl flow/abc.script flow/config.tcl $(DESIGN_FILES) FORCE
 $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl $(FLOW_DIR)/south_pins.txt $(FLOW_DIR)/synth.v FORCE
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
-$(STAMPS)/place.sum: flow/place.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
+$(STAMPS)/place.sum: flow/place.tcl flow/place_mirror.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/scan.sum: flow/scan.tcl flow/config.tcl $(FLOW_DIR)/place.odb FORCE
 $(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/scan.odb FORCE
 $(STAMPS)/cts.sum: flow/cts.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
@@ -48,6 +49,9 @@ $(STAMPS)/eco_hold.sum: flow/eco_hold.tcl flow/config.tcl constraints/sealskin_o
 $(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco_hold.odb FORCE
 $(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
 $(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE
+$(STAMPS)/shift_sdc.sum: flow/shift_sdc.tcl flow/config.tcl constraints/sealskin_ofe_shift.sdc /opt/signoff/sdc.tcl $(FLOW_DIR)/final.odb FORCE
+$(STAMPS)/pin_list.sum: flow/pin_list.tcl flow/config.tcl $(FLOW_DIR)/south_pins.txt $(FLOW_DIR)/final.odb FORCE
+$(STAMPS)/scan_description.sum: flow/scan_description.tcl flow/config.tcl $(FLOW_DIR)/final.odb FORCE
 
 $(STAMPS)/%.sum:
 	@mkdir -p $(@D) $(LOGS) $(FLOW_DIR)/reports
@@ -70,6 +74,7 @@ $(FLOW_DIR)/pdn.odb: $(STAMPS)/pdn.sum
 
 $(FLOW_DIR)/place.odb: $(STAMPS)/place.sum
 	$(OPENROAD_RUN) flow/place.tcl > $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
+	$(OPENROAD_RUN) flow/place_mirror.tcl >> $(LOGS)/place.log 2>&1 || { tail -20 $(LOGS)/place.log; exit 1; }
 
 $(FLOW_DIR)/scan.odb: $(STAMPS)/scan.sum
 	$(OPENROAD_RUN) flow/scan.tcl > $(LOGS)/scan.log 2>&1 || { tail -20 $(LOGS)/scan.log; exit 1; }
@@ -106,6 +111,9 @@ $(VIEWS)/sealskin_ofe_%.lib: $(STAMPS)/views.sum
 	@mkdir -p $(@D)
 	CORNER=$* $(OPENROAD_RUN) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || { tail -20 $(LOGS)/views_$*.log; exit 1; }
 
+# the early model, for hold at the top, comes from the same session as the corner's model
+$(VIEWS)/sealskin_ofe_%_early.lib: $(VIEWS)/sealskin_ofe_%.lib ;
+
 $(VIEWS)/sealskin_ofe.lef: $(STAMPS)/views.sum
 	@mkdir -p $(@D)
 	$(OPENROAD_RUN) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || { tail -20 $(LOGS)/abstract.log; exit 1; }
@@ -114,9 +122,36 @@ $(VIEWS)/sealskin_ofe.v: $(FLOW_DIR)/final.v
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/sealskin_ofe.sdc: $(FLOW_DIR)/final.sdc
+$(VIEWS)/sealskin_ofe_func.sdc: $(FLOW_DIR)/final.sdc
 	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "# written by flow/final.tcl with write_sdc on the extracted final database, copied by make views"; cat $<; } > $@
+
+# shift-mode constraints, pin list and scan chains, each checked against the layout as it is written
+$(VIEWS)/sealskin_ofe_shift.sdc: $(STAMPS)/shift_sdc.sum
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) flow/shift_sdc.tcl > $(LOGS)/shift_sdc.log 2>&1 || { tail -20 $(LOGS)/shift_sdc.log; exit 1; }
+
+$(VIEWS)/sealskin_ofe_pins.txt: $(STAMPS)/pin_list.sum
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) flow/pin_list.tcl > $(LOGS)/pin_list.log 2>&1 || { tail -20 $(LOGS)/pin_list.log; exit 1; }
+
+$(VIEWS)/sealskin_ofe_scan.txt: $(STAMPS)/scan_description.sum
+	@mkdir -p $(@D)
+	$(OPENROAD_RUN) flow/scan_description.tcl > $(LOGS)/scan_description.log 2>&1 || { tail -20 $(LOGS)/scan_description.log; exit 1; }
+
+# the timing models read back: a one-instance top on each corner's models against the flat block
+check-model: views
+	@rm -rf $(FLOW_DIR)/check_model
+	@mkdir -p $(LOGS)
+	@status=0; \
+	for corner in $(CORNERS); do \
+	  for step in block model; do \
+	    CORNER=$$corner STEP=$$step $(OPENROAD_RUN) scripts/check_model.tcl > $(LOGS)/check_model_$${corner}_$$step.log 2>&1 \
+	      || { status=1; echo "FAIL $$corner $$step session, see $(LOGS)/check_model_$${corner}_$$step.log"; }; \
+	  done; \
+	done; \
+	STEP=compare $(OPENROAD_RUN) scripts/check_model.tcl 2>&1 | tee $(LOGS)/check_model.log | grep -E '^(ok|FAIL|check_model)'; \
+	compared=$${PIPESTATUS[0]}; exit $$(( status | compared ))
 
 # ci: the flow through placement and scan stitching, both modes' constraints on the placed design, then the floorplan and scan targets
 ci-flow: $(FLOW_DIR)/place.odb
@@ -143,7 +178,7 @@ signoff: $(FLOW_DIR)/final.gds views
 	OUTPUT=$(FLOW_DIR)/power.toml $(OPENROAD_RUN) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	diff -I '^#' signoff/sealskin_ofe.power.toml $(FLOW_DIR)/power.toml
 	signoff run signoff/sealskin_ofe.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck || status=1; exit $$status
+	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck check-model || status=1; exit $$status
 
 # the layout picture of runs/ and the README
 picture: $(FLOW_DIR)/final.odb

@@ -2,49 +2,68 @@ Integration notes
 =================
 
 Sealskin-OFE is delivered as a hard macro for the vision SoC, one instance per
-camera pipeline. This document lists what the SoC top receives and how the
-block is to be connected, clocked, powered and driven.
+camera pipeline. The figures below come from the runs recorded in ``runs/``,
+and each names its run.
 
 Hand-off views
 --------------
 
-The SoC top receives the layout (GDS), the abstract (LEF), Liberty timing
-views at the slow, typical and fast corners (each written in a session of
-its own), the final netlist, parasitics (SPEF) and the constraints of both
-modes, with the pin order of the interface document. The constraints are
-committed in ``constraints/``. ``make gds views`` writes the others from the
-routed database into ``build/flow`` and ``build/flow/views``:
+``make gds views`` writes the hand-off set from the routed database into
+``build/flow`` and ``build/flow/views``. Every view is generated from the
+final database, and each generated text file states in its first line what
+wrote it. The views are not kept in the repository.
 
-==================================== ==============================================
-file                                 view
-==================================== ==============================================
-``final.gds``                        layout, kit cells as instances, SRAMs as empty
-                                     black boxes
-``views/sealskin_ofe.lef``           abstract
-``views/sealskin_ofe_slow.lib``      timing model at SS, with its SPEF beside it
-``views/sealskin_ofe_typical.lib``    timing model at TT
-``views/sealskin_ofe_fast.lib``      timing model at FF
-``views/sealskin_ofe.v``             final netlist without fill and tap cells
-``views/sealskin_ofe.sdc``           functional constraints as read on the layout
-==================================== ==============================================
+======================================== ==================================================
+file                                     view
+======================================== ==================================================
+``final.gds``                            layout, kit cells as instances, SRAMs as empty
+                                         black boxes
+``views/sealskin_ofe.lef``               abstract
+``views/sealskin_ofe_slow.lib``          timing model at SS, with its SPEF beside it
+``views/sealskin_ofe_typical.lib``       timing model at TT
+``views/sealskin_ofe_fast.lib``          timing model at FF
+``views/sealskin_ofe.v``                 final netlist without fill and tap cells
+``views/sealskin_ofe_func.sdc``          functional constraints, written on the layout
+``views/sealskin_ofe_shift.sdc``         scan shift constraints, written on the layout
+``views/sealskin_ofe_pins.txt``          every pin with its side, layer and position
+``views/sealskin_ofe_scan.txt``          the 16 scan chains as routed
+======================================== ==================================================
 
-The timing models are written from the functional constraints without the
-input driving cell, so the SoC's own drivers are not counted twice. The
-README states which run made the views.
+The two SDC files are written by the timing engine after it has read the
+project's constraints on the extracted layout, so each port budget appears
+with its resolved reference and neither file needs a procedure of the
+block's own tools. The timing models are written from the functional
+constraints without the input driving cell, so the SoC's own drivers are not
+counted twice. ``make check-model`` times a one-instance top built from the
+models and compares each port group with the block's own timing
+(``runs/model_readback.rst``).
+
+Placement in the SoC
+--------------------
+
+The block may be placed in orientation R0 only. The three streams must abut
+the DMA on the south edge in the DMA's port order, which runs west to east.
+Mirroring about the vertical axis (MY) would reverse that order against the
+DMA, and any rotation or a flip about the horizontal axis moves the streams
+off the south edge. The second engine is therefore placed as a shifted copy
+of the first, with its own DMA port along its own south edge. A mirrored
+pair of engines would need a second hardened block with the south order
+reversed, which is not part of this hand-off.
+
+The pin list gives every pin's side, layer and position. The stream pins are
+on M5 along the south edge and the other pins on M4 along the west edge.
 
 Connection
 ----------
 
-The three streams abut the DMA on the south edge in the DMA's port order. The
-AHB-Lite slave, both clocks, both resets and the scan ports enter on the west
-edge. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 at all times, so the
-bridge may tie its ready mux input for this slave.
+The AHB-Lite slave, both clocks, both resets and the scan ports enter on the
+west edge. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 at all times, so the
+bridge may tie its ready input for this slave. ``clk`` and ``hclk`` are
+asynchronous. The block times its own crossings, so the SoC needs no
+constraint between them beyond its own clock groups.
 
-``clk`` and ``hclk`` are asynchronous. The block times its own crossings,
-so the SoC needs no constraint between them beyond its own clock groups.
-
-Timing budgets at the boundary
-------------------------------
+Timing budgets and clock insertion
+----------------------------------
 
 ============================ ========= =========== ====================
 ports                        clock     input delay output delay
@@ -53,36 +72,135 @@ ports                        clock     input delay output delay
 ``ahb_*``                    ``hclk``  1.25 ns     1.25 ns
 ============================ ========= =========== ====================
 
-The budgets count from the mean clock arrival at the port registers.
+The budgets count from the mean clock arrival at the block's registers. The
+SoC's clock tree balances its own flip-flops against the insertion delays
+below, which are the mean late arrivals at the block's registers from the
+clock pin, on the block's own extraction at each corner.
 
-The block's clock trees add the insertion delays below (late arrivals at SS
-on the block's own extraction, run R17). The timing models carry each
-corner's delays in their arcs, so the SoC's tree can be balanced against the
-block through them.
+========= ======== ===================== =====================
+clock     corner   mean early arrival    mean late arrival
+========= ======== ===================== =====================
+``clk``   SS       257.6 ps              299.9 ps
+``clk``   TT       193.6 ps              224.6 ps
+``clk``   FF       159.0 ps              183.7 ps
+``hclk``  SS       266.2 ps              305.3 ps
+``hclk``  TT       197.0 ps              225.1 ps
+``hclk``  FF       156.2 ps              177.8 ps
+========= ======== ===================== =====================
 
-========= ================================ ===========================
-clock     mean arrival at the registers    spread over the registers
-========= ================================ ===========================
-``clk``   299.9 ps                         59.0 ps
-``hclk``  305.3 ps                         11.9 ps
-========= ================================ ===========================
+The arrivals are those of run R17's database, measured by ``make
+check-model`` over 9,458 ``clk`` and 144 ``hclk`` register clock pins. They
+count from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
+on every input port, clock ports included, which adds about 54 ps at SS on
+``clk``. The spread of ``clk`` arrivals over the registers at SS is 59.0 ps
+(run R17, ``scripts/check_layout.tcl``).
 
-Hold inside the block is closed with at least 10 ps to spare at the slow,
-typical and fast corners, which leaves room for flat timing at the top to
-read internal paths a few picoseconds worse than the block's own analysis.
+The timing models carry each corner's insertion in their arcs, counted from
+the clock pin. Each corner has two models: ``sealskin_ofe_<corner>.lib``
+with the latest clock-to-output delays and ``sealskin_ofe_<corner>_early.lib``
+with the earliest, which the top reads with ``read_liberty -min`` for hold.
+Their setup and hold values already carry the block's 5% on-chip variation. Hold inside
+the block is closed with at least 10 ps to spare at every corner, which
+leaves room for flat timing at the top to read internal paths a few
+picoseconds worse than the block's own analysis.
 
-Power
------
+Reset sequencing
+----------------
 
-The block's supply pins are its M7 straps (VDD and VSS). The SoC's M8 straps
-cross them from above at the pitch that the specification states, and the
-block's static IR drop is computed with the supply fed at those crossings.
-M8 and M9 are not used inside the block.
+``rst_n`` resets the core and ``ahb_hresetn`` the register file. Either may
+be asserted alone.
+
+================================ ====================================================
+reset                            behaviour at the ports
+================================ ====================================================
+``rst_n`` asserted               from the second or third ``clk`` edge after it falls,
+                                 every stream ``tready`` and ``m_axis_out_tvalid`` is
+                                 0; a running pass is aborted and BUSY stays 1
+``rst_n`` released               the synchronizer releases the core two to three
+                                 ``clk`` edges later; BUSY then falls with ABORTED
+                                 set if a pass was cut; the streams stay closed until
+                                 the next START
+``ahb_hresetn`` asserted         the registers return to their reset values;
+                                 ``ahb_hreadyout`` stays 1 and a running pass
+                                 continues with the configuration it copied
+``ahb_hresetn`` released         an address phase in the first ``hclk`` cycle after
+                                 release is taken normally
+================================ ====================================================
+
+After either reset no stream accepts a beat until a new pass that uses it
+is started. The frame-2 stream then accepts at once in a flow pass, and the
+frame-1 stream once the stripe can run (in a flow pass, when the window
+holds the stripe's first 13 rows). The first START after a core reset is
+legal in the first ``hclk`` cycle in which STATUS shows BUSY at 0. The
+interface document states the outcome of each reset in every state of the
+start handshake.
+
+Scan
+----
+
+The block has full scan in 16 chains of equal length within 10%, stitched
+after placement. ``scan_en`` at 1 selects shift. The tester drives ``clk``
+and ``hclk`` at 100 MHz in phase, and the chains that pass from ``hclk`` to
+``clk`` registers do so through a lockup latch. ``scan_in[i]`` feeds chain
+``i``, which ends at ``scan_out[i]``. The scan description view lists each
+chain's ports, length, inversions, lockup latches and order.
+
+========== =============== ================ ======== ================ ==============
+chain      input           output           length   lockup latch     ``scan_out``
+========== =============== ================ ======== ================ ==============
+0          ``scan_in[0]``  ``scan_out[0]``  599      none             inverted
+1 to 7     ``scan_in[i]``  ``scan_out[i]``  600      none             as shifted in
+8          ``scan_in[8]``  ``scan_out[8]``  599      none             inverted
+9, 10, 15  ``scan_in[i]``  ``scan_out[i]``  600      none             as shifted in
+11 to 14   ``scan_in[i]``  ``scan_out[i]``  600      one, on hclk     as shifted in
+========== =============== ================ ======== ================ ==============
+
+Every flip-flop passes the chain on from its inverting output, so a chain of
+odd length delivers its data inverted at ``scan_out``. Chains 11 to 14 start
+with the ``hclk`` register file's flip-flops (29, 99, 2 and 10 of them) and
+continue through a lockup latch into ``clk`` flip-flops. The figures are
+those of run R17's database.
+
+Power and grid
+--------------
+
+At the workload of the testbench (the flow pass of the ``workload`` run) at
+the typical corner, the block draws 103.3 mW (run R17, sign-off ``power``).
+The ten SRAM macros are counted at the specification's figures, 2 mW for
+each 128x64 register file and 4 mW for each 64x256 RAM, so that part is an
+estimate.
+
+The block's supply pins are its M7 straps (VDD and VSS), running
+north-south, a VDD and a VSS strap in each 21.6 um of width. The block's
+drop analysis assumes the SoC's M8 straps run east-west over the block at a
+pitch of 21.6 um, VDD at y = 5.4 + 21.6 k um and VSS at y = 16.2 + 21.6 k um
+from the block's lower edge, and feeds each rail at every crossing of an M8
+strap with an M7 strap of the same net. The specification gives each rail a
+static drop of 3% of the supply inside the block. At that power the worst rail drops 2.29% inside the block (run R17,
+sign-off ``ir``), so the SoC's M8 and M9 grid and its bumps must keep their
+own drop within the remaining 0.71% of the supply. M8 and M9 are not
+used inside the block.
 
 Throughput and frame budget
 ---------------------------
 
-The block takes one frame-1 pixel per cycle within a stripe. Each stripe adds
-a fixed overhead for the window fill and the pipeline drain, which the
-testbench measures. The frame budget in the specification is derived from
-that figure.
+The block takes one frame-1 pixel per cycle within a stripe, 1,000 pixels
+per 1,000 cycles as the testbench's workload measures it. Each flow stripe
+adds 496 cycles of window fill and pipeline drain
+(``stripe_overhead_cycles``), so a 1080p flow pass of 40 stripes takes
+40 x (52 x 1,080 + 496) = 2,266,240 cycles. The three levels of one
+iteration take 2,983,120 cycles (the specification's frame budget). A 1080p60
+frame at 1.125 GHz has 18,750,000 cycles. The expansion passes of the new
+frame cost no more than one iteration over the three levels, which leaves
+15,766,880 cycles, or five warp-solve iterations at every level with about
+0.85 million cycles to spare. The figures come from the ``workload`` run of
+the testbench in sign-off run R17.
+
+What rests on estimates
+-----------------------
+
+The SRAM macros have only a typical timing view, which the block's timing
+derates by 10% either way at every corner. Their power is the
+specification's figure (2 mW for each 128x64 register file and 4 mW for each
+64x256 RAM), not a characterized one. Timing through the macros, the power
+figure and the IR drop are estimates on that account.

@@ -17,15 +17,111 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
-# write_timing_model would count the inputs' driving cell into every arc, so the model's sdc leaves it out
+# write_timing_model would count the inputs' driving cell into every arc, so the model's sdc leaves it out.
+# It leaves out the port load too: write_timing_model sets the load aside, but the reduced parasitics
+# that the arrival query of the sdc builds keep it, and the top's own load would come on top.
 set channel [open constraints/sealskin_ofe_func.sdc]
-set constraints [regsub -all -line {^set_driving_cell .*$} [read $channel] {}]
+set constraints [regsub -all -line {^(set_driving_cell|set_load) .*$} [read $channel] {}]
 close $channel
-set model_sdc $view_dir/${design_name}_${corner}_model.sdc
+set model_sdc $report_dir/${design_name}_${corner}_model.sdc
 set channel [open $model_sdc w]
 puts -nonewline $channel $constraints
 close $channel
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $view_dir/${design_name}_$corner.lib
+set late_path $view_dir/${design_name}_$corner.lib
+write_timing_model -library_name ${design_name}_$corner -cell_name $design_name $late_path
+
+# write_timing_model takes its setup and hold values without the derates, and a derate at the top
+# does not reach a check. Each value is measured again with the derates on and with the driving
+# cell's slew at the data inputs, from the input's own arrival, so the driver's delay stays out.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set margins {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    foreach {check path_delay} {setup max hold min} {
+      foreach end [find_timing_paths -${edge}_from $port -path_delay $path_delay -group_path_count 10 -endpoint_path_count 1] {
+        set clock [$end target_clk]
+        if {$clock eq "NULL"} {
+          continue
+        }
+        set clock [get_full_name $clock]
+        set start [get_property [lindex [get_property $end points] 0] arrival]
+        set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
+        set latency [sta::time_sta_ui [$end target_clk_delay]]
+        set library_margin [sta::time_sta_ui [$end margin]]
+        if {$check eq "setup"} {
+          set margin [expr {$data - $latency + $library_margin}]
+        } else {
+          set margin [expr {$latency - $data + $library_margin}]
+        }
+        if {![dict exists $margins $name $clock $check $edge] || $margin > [dict get $margins $name $clock $check $edge]} {
+          dict set margins $name $clock $check $edge $margin
+        }
+      }
+    }
+  }
+}
+
+# The model has one clock-to-output delay per edge, the latest, which a top would take for hold as
+# well. The early library holds the earliest instead, both without derates since the top adds its own.
+foreach kind {-cell_delay -net_delay} {
+  set_timing_derate -early 1.0 $kind
+  set_timing_derate -late 1.0 $kind
+}
+set_timing_derate -early 1.0 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set_timing_derate -late 1.0 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
+set shifts {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    # a path end is gone once the next search starts, so each arrival is read at once
+    set arrivals {}
+    foreach path_delay {max min} {
+      set ends [find_timing_paths -${edge}_to $port -path_delay $path_delay -group_path_count 1 -endpoint_path_count 1]
+      if {[llength $ends] && [[lindex $ends 0] target_clk] ne "NULL"} {
+        dict set arrivals $path_delay [sta::time_sta_ui [[lindex $ends 0] data_arrival_time]]
+      }
+    }
+    if {[dict size $arrivals] == 2} {
+      dict set shifts $name $edge [expr {[dict get $arrivals max] - [dict get $arrivals min]}]
+    }
+  }
+}
+
+# checks take the new values, clock-to-output tables move down by the spread in the early library
+proc rewrite_liberty {source target library margins shifts} {
+  set input [open $source]
+  set output [open $target.part w]
+  set pin ""
+  set clock ""
+  set type ""
+  set table ""
+  while {[gets $input line] >= 0} {
+    regsub {^library \(\S+\)} $line "library ($library)" line
+    regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+    regexp {^\s*related_pin : "([^"]+)"} $line -> clock
+    regexp {^\s*timing_type : (\w+)} $line -> type
+    regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
+    if {[regexp {^(\s*values\(")([^"]*)("\);\s*)$} $line -> head numbers tail]} {
+      set edge [expr {$table in {rise_constraint cell_rise rise_transition} ? "rise" : "fall"}]
+      set check [lindex [split $type _] 0]
+      if {$type in {setup_rising hold_rising} && [dict exists $margins $pin $clock $check $edge]} {
+        set numbers [format %.5f [dict get $margins $pin $clock $check $edge]]
+      } elseif {$type eq "rising_edge" && $table in {cell_rise cell_fall} && [dict exists $shifts $pin $edge]} {
+        set shift [dict get $shifts $pin $edge]
+        set numbers [join [lmap value [split $numbers ,] {format %.5f [expr {[string trim $value] - $shift}]}] ,]
+      }
+      set line "$head$numbers$tail"
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  file rename -force $target.part $target
+}
+
+rewrite_liberty $late_path $view_dir/${design_name}_${corner}_early.lib ${design_name}_${corner}_early $margins $shifts
+rewrite_liberty $late_path $late_path ${design_name}_$corner $margins {}

@@ -7,21 +7,21 @@ databases and netlists of R14 in a scratch folder, outside the repository,
 and each check was run with ``FLOW_DIR`` (or its database variable) pointing
 there. The good inputs of the same run pass every check (R14).
 
-============================ ====================================== =============================
-check                        bad input                              result
-============================ ====================================== =============================
-``scripts/check_floorplan``  scan database with window macro         6 items fail, exit 1
+============================ ========================================= =============================
+check                        bad input                                 result
+============================ ========================================= =============================
+``scripts/check_floorplan``  scan database with window macro           6 items fail, exit 1
                              ``u_bank00_hi`` turned to MX and
                              ``s_axis_cur_tdata[3]`` and ``[4]``
                              swapped on the south edge
-``scripts/check_scan``       same database with the SI pins of one   4 items fail, exit 1
+``scripts/check_scan``       same database with the SI pins of one     4 items fail, exit 1
                              flop in chain 4 and one in chain 14
                              exchanged
-``flow/check_place`` (CI)    placed database with that macro turned  func fails 2 items, then 3
-                             and its VDD pin disconnected; a         items, exit 1
+``flow/check_place`` (CI)    placed database with that macro turned    func fails 2 items, then 3
+                             and its VDD pin disconnected; a           items, exit 1
                              ``set_false_path`` to a missing pin and
                              no output delay on the result stream
-``scripts/check_layout``     R14's threshold-voltage ECO database     6 items fail, exit 1
+``scripts/check_layout``     R14's threshold-voltage ECO database      6 items fail, exit 1
                              with 40% of the logic cells moved to
                              SLVT, the flops of the largest clock
                              gates (1,408) moved to the gates' input
@@ -30,19 +30,19 @@ check                        bad input                              result
                              ``m_axis_out_tdata[5]`` moved to the
                              west edge, the touched nets routed
                              again, and one cell left unplaced
-``scripts/check_layout``     R14's final database with the buffer    every timing item fails,
-                             in front of ``u_bank00_lo``'s clock     exit 1
+``scripts/check_layout``     R14's final database with the buffer      every timing item fails,
+                             in front of ``u_bank00_lo``'s clock       exit 1
                              pins swapped for ``HB4xp67``, a delay
                              cell of another footprint
-``scripts/reset_xcheck``     the synthesized netlist run with        fails, exit 1
+``scripts/reset_xcheck``     the synthesized netlist run with          fails, exit 1
                              ``+no_reset``
-``scripts/scan_shift``       routed netlist with the SE pin of       chain 0 fails, exit 1
+``scripts/scan_shift``       routed netlist with the SE pin of         chain 0 fails, exit 1
                              ``u_solve.correction[0]_reg`` tied low
-gather latency assertion     RTL copy with the gather queue written  every bench run fails
-(bench)                      from ``valid[6]``, one cycle early
-IR feed points (``make       committed feed points with one VDD      ``diff`` fails, exit 1
-signoff``)                   point moved by 1 um
-============================ ====================================== =============================
+gather latency (bench)       RTL copy with the gather queue written    every bench run fails
+                             from ``valid[6]``, one cycle early
+IR feed points (make)        committed feed points with one VDD        ``diff`` fails, exit 1
+                             point moved by 1 um
+============================ ========================================= =============================
 
 The lines that the checks printed::
 
@@ -103,26 +103,26 @@ and ``check_layout`` holds the latency item to them. The items that the
 first set left untried were then run on bad inputs made from R16's
 databases in the same way.
 
-============================ ====================================== =============================
-check                        bad input                              result
-============================ ====================================== =============================
-``scripts/check_layout``     R16's final database with a slow-corner ``clock_latency`` fails on its
-                             SPEF that adds 60 fF to the ``clk``     figures alone, every other
-                             port net and 30 fF to the ``hclk``      item passes, exit 1
+============================ ========================================= ==============================
+check                        bad input                                 result
+============================ ========================================= ==============================
+``scripts/check_layout``     R16's final database with a slow-corner   ``clock_latency`` fails on its
+                             SPEF that adds 60 fF to the ``clk``       figures alone, every other
+                             port net and 30 fF to the ``hclk``        item passes, exit 1
                              port net
-``scripts/check_scan``       R16's scan database with the lockup     the latch, SE and chain-end
-                             latch of chain 11 bypassed, the SE pin  items fail, and with them the
-                             of one flop in chain 0 moved to its D   item on flops outside a chain,
-                             net, and ``scan_out[9]`` moved to the   exit 1
+``scripts/check_scan``       R16's scan database with the lockup       the latch, SE and chain-end
+                             latch of chain 11 bypassed, the SE pin    items fail, and with them the
+                             of one flop in chain 0 moved to its D     item on flops outside a chain,
+                             net, and ``scan_out[9]`` moved to the     exit 1
                              output of ``u_reset_sync.meta_reg``
-``scripts/check_floorplan``  R16's scan database with a plain        the layer, supply-pin, scan
-                             ``DFFHQNx1`` added, 2,070 flops moved   flop and clock-gating items
-                             to their gates' input clock, and an M8  fail, the other 54 pass, exit 1
+``scripts/check_floorplan``  R16's scan database with a plain          the layer, supply-pin, scan
+                             ``DFFHQNx1`` added, 2,070 flops moved     flop and clock-gating items
+                             to their gates' input clock, and an M8    fail, the other 54 pass, exit 1
                              strap and M8 pin box on VDD
-``flow/check_place`` (CI),   the shift-mode constraints with a       the shift run fails, exit 1
-shift mode                   ``set_false_path`` to a missing pin
+``flow/check_place`` shift   the shift-mode constraints with a         the shift run fails, exit 1
+                             ``set_false_path`` to a missing pin
                              and no output delay on ``scan_out``
-============================ ====================================== =============================
+============================ ========================================= ==============================
 
 The lines that the checks printed::
 
@@ -171,3 +171,35 @@ Not tried on a bad input: the scan shift simulation on a chain without its
 lockup latch. That simulation has no cell delays, so it cannot see the race
 that the latch prevents. ``check_scan`` holds the latches instead, and
 sign-off times the shift mode's hold.
+
+Hand-off views
+--------------
+
+The three views added with the release each check the database as they
+are written. Each was run once on a bad input made from R17's final
+database in a scratch folder.
+
+A copy of the interface document with ``s_axis_cur_tlast`` and
+``s_axis_cur_tvalid`` swapped, and a copy of the database with the pins of
+``s_axis_ref_tdata[3]`` and ``[4]`` swapped, each stopped
+``flow/pin_list.tcl``::
+
+  Error: pin_list.tcl, 91 south pin 129 from the west is s_axis_cur_tlast, interface_swapped.rst gives s_axis_cur_tvalid
+  Error: pin_list.tcl, 91 south pin 135 from the west is s_axis_ref_tdata[4], doc/interface.rst gives s_axis_ref_tdata[3]
+
+The same database copy with the SI pin of ``u_sequencer.width[8]_reg`` cut
+stopped ``flow/scan_description.tcl``::
+
+  Error: scan_description.tcl, 186 chain 12 breaks after u_sequencer.width[5]_reg, which reaches no SI pin, lockup latch or scan_out port
+
+A scratch copy of ``flow/shift_sdc.tcl`` whose written constraints gained
+one call of a sign-off helper procedure stopped with::
+
+  Error: bad_write_sdc.tcl, 9 lines of the written shift-mode sdc that source a file or call a helper procedure: 1, first line 1383: set_input_delay {*}[at_mean_arrival clk] -max 2500 [get_ports scan_en]
+
+The timing model read-back, ``scripts/check_model.tcl``, was run on a model
+written with the input driving cell left in (``runs/model_readback.rst``).
+
+Not tried on a bad input: the pin list's check that no pin lies on the
+north or east edge, and the scan description's chain count and its
+``scan_en`` and clock checks.

@@ -1,5 +1,5 @@
 R13: scan-input hold margin and a second design repair
-=====================================================
+======================================================
 
 R13 rebuilt every stage from a clean build folder with the flow of commit
 64c4dd3 (8 threads, ``make signoff THREADS=8 SIGNOFF_ARGS=--record``). It

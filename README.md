@@ -67,6 +67,19 @@ Known weaknesses:
 - the 10 ps of hold margin kept inside the block allows for flat timing at
   the SoC top reading a few picoseconds worse; no SoC top exists here, so
   that allowance is not measured on this block
+- the placement stage repeats only through a workaround for the mirroring
+  pass's address order, which a different OpenROAD build or C library can
+  undo; the later stages were not checked for repeatability
+- the testbench's pacing check (one frame-1 beat per cycle within a stripe)
+  runs only in passes without stalls, lets a flow stripe under 32 columns
+  pause at each row start without bounding the pause, and no case has a
+  stripe of 28 to 31 columns; a planted gather two cycles longer whose own
+  latency assertion was moved along is caught only by this check
+- the timing models are rewritten after `write_timing_model` (derated
+  setup and hold values, a separate early library for hold); the read-back
+  agrees with the flat block within 5 ps per port group, but the scan
+  ports, `rst_n` and loads other than 3 fF are not compared, and the models
+  list VDD and VSS as plain input pins
 
 ## RTL freeze
 
@@ -105,16 +118,26 @@ installed `signoff` command; only its `SIGNOFF PASS` signs the design off.
 make ci
 ```
 
-This is what `.ci/run` calls. It runs `signoff run signoff/sealskin_ofe.toml
---only lock,design,bench,goals,mutants,coverage`, the reference model's unit tests and
+This is what `.ci/run` calls. It runs the reference model's unit tests and
 a check that the committed cases equal the generator's output, the flow
 through global placement and scan stitching (failing on an unconstrained
 endpoint, an unmatched constraint, an illegal macro or an unconnected
-supply), `signoff run --early` on the placed database,
+supply), `signoff run signoff/sealskin_ofe.toml --only
+lock,design,bench,goals,mutants,coverage,placement` with the layout checks
+pointed at the scan-stitched database, `signoff run --early` on the placed
+database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
 clone of commit 7587797 with an empty HOME took 10 min 2 s on 8 threads and
 passed.
+
+The specification's goals are judged in two places. The throughput goals
+(`bench_pixels_per_kcycle` and `hd_flow_pass_cycles`) come from the
+testbench's workload run and the outline goal (`die_area_um2`) from the
+placement check. CI's function run has both, since it places the design
+before it runs sign-off, so all three goals are judged at every landing, the
+outline on the scan-stitched database. `make signoff` judges all three again
+on the final database.
 
 ## Full build and sign-off
 
@@ -129,12 +152,23 @@ signoff/sealskin_ofe.toml` into `build/signoff/full` and then the project's
 own checks: `scripts/check_layout.tcl` (SLVT share, clock gating,
 utilization, pins, window read nets, clock latency and skew, macro clock
 arrival), `scripts/check_scan.tcl`, the scan shift simulation
-`scripts/scan_shift.sh` on the routed netlist and `scripts/reset_xcheck.sh`.
+`scripts/scan_shift.sh` on the routed netlist, `scripts/reset_xcheck.sh`
+and the timing model read-back `scripts/check_model.tcl`
+([runs/model_readback.rst](runs/model_readback.rst)). Sign-off's `faults`
+check plants the seven patches of `tests/faults/`, one or two for each
+hazard of the review table, and requires the testbench to fail on each.
 Each of the project's own checks was run once on an input with known faults
 and failed on it; [runs/own_check_faults.rst](runs/own_check_faults.rst)
 lists the inputs, the lines printed and what was not tried.
-It took 1 h 29 min on 8 threads in R17 and needs about 26 GB for detailed
-routing. Two rebuilds are not identical even at a fixed thread count,
-because the detailed placer's mirroring step varies slightly between runs
-(R16 and R17 part there, see runs/r17_repeat.rst). Stages rerun only when the content of their inputs
-changes. `make picture` redraws `runs/layout.png`.
+A full run takes about an hour and a half on 8 threads and needs about
+26 GB for detailed routing. Stages rerun only when the content of their
+inputs changes. `make picture` redraws `runs/layout.png`.
+
+The detailed placer's mirroring pass visits nets of equal length in the
+order of their addresses, which after a multithreaded placement vary from
+run to run, so R16 and R17 parted there. The pass now runs in a second
+OpenROAD process on the legalized database, which made two runs of the
+placement stage identical
+([runs/placement_repeat.rst](runs/placement_repeat.rst)). The cause is in
+the tool and the workaround rests on the heap layout of that short process,
+and the later stages were not checked for the same kind of variation.
