@@ -120,7 +120,7 @@ $(VIEWS)/sealskin_ofe.lef: $(STAMPS)/views.sum
 
 $(VIEWS)/sealskin_ofe.v: $(FLOW_DIR)/final.v
 	@mkdir -p $(@D)
-	cp $< $@
+	{ echo "// written by flow/final.tcl with write_verilog from the final database, copied by make views"; cat $<; } > $@
 
 $(VIEWS)/sealskin_ofe_func.sdc: $(FLOW_DIR)/final.sdc
 	@mkdir -p $(@D)

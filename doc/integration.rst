@@ -10,8 +10,9 @@ Hand-off views
 
 ``make gds views`` writes the hand-off set from the routed database into
 ``build/flow`` and ``build/flow/views``. Every view is generated from the
-final database, and each generated text file states in its first line what
-wrote it. The views are not kept in the repository.
+final database and names the script that wrote it, in a comment on its
+first line or, in the Liberty files, in the library's ``comment``
+attribute. The views are not kept in the repository.
 
 ======================================== ==================================================
 file                                     view

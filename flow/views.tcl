@@ -17,6 +17,14 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef $spef
 
+set channel [open $spef]
+set text [read $channel]
+close $channel
+set channel [open $spef w]
+puts $channel "// written by flow/views.tcl from $flow_dir/final.odb at the $corner corner"
+puts -nonewline $channel $text
+close $channel
+
 # write_timing_model would count the inputs' driving cell into every arc, so the model's sdc leaves it out.
 # It leaves out the port load too: write_timing_model sets the load aside, but the reduced parasitics
 # that the arrival query of the sdc builds keep it, and the top's own load would come on top.
@@ -101,6 +109,7 @@ proc rewrite_liberty {source target library margins shifts} {
   set table ""
   while {[gets $input line] >= 0} {
     regsub {^library \(\S+\)} $line "library ($library)" line
+    regsub {^(\s*comment\s*:\s*)"";} $line "\\1\"written by flow/views.tcl from $::flow_dir/final.odb\";" line
     regexp {^\s*pin\("([^"]+)"\)} $line -> pin
     regexp {^\s*related_pin : "([^"]+)"} $line -> clock
     regexp {^\s*timing_type : (\w+)} $line -> type
