@@ -190,11 +190,35 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r17_repeat.rst`
+   * - R18
+     - 6080624
+     - every stage from an empty build folder with the locked outline goal, and the whole sign-off
+     - +42.8 (sign-off, extracted)
+     - 0
+     - both modes met, +10.3 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r19_release.rst`
+   * - R19
+     - e2787cf
+     - release: every stage from a clean clone and an empty build folder, ``signoff run --release`` with the planted faults
+     - +43.3 (sign-off, extracted)
+     - 0
+     - both modes met, +10.6 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r19_release.rst`
 
 
-``runs/signoff.csv`` holds the figures of R17 as written by
-``signoff run signoff/sealskin_ofe.toml --record``; sign-off's ``record``
-check compares later runs with it.
+``runs/signoff.csv`` holds the figures of R19 as written by
+``signoff run signoff/sealskin_ofe.toml --record`` on R19's database;
+sign-off's ``record`` check compares later runs with it.
+
+``placement_repeat.rst`` records why two placements of one database
+differed and how the stage was made to repeat, and
+``model_readback.rst`` the read-back of the timing models.
 
 ``own_check_faults.rst`` records each of the project's own checks run once
 on an input with known faults.

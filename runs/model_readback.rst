@@ -198,6 +198,18 @@ has the resistance of the port net. The mean arrival and the reference
 register's own arrival differ by at most 1.3 ps (``hclk`` at SS). The 5 ps
 tolerance covers these and nothing of the three faults above.
 
+In the release run R19, ``make check-model`` ran on the views of the new
+database as part of ``make signoff`` and passed all 18 rows. The largest
+difference was again the SS ``ahb_*`` input hold, +4.6 ps::
+
+  ok   slow    ahb_in     setup block   815.7 model   812.0 difference   -3.7   hold block    47.3 model    51.9 difference   +4.6
+  ok   fast    s_axis_out setup block   384.0 model   380.5 difference   -3.5   hold block    43.4 model    46.7 difference   +3.3
+  check_model: all passed within 5.0 ps, slacks in ps
+
+That row stays within 0.4 ps of the tolerance in every run so far, so a
+change to the ``hclk`` port net or its first buffer can make the check fail
+without a fault in the model.
+
 Bad inputs
 ----------
 

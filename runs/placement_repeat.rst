@@ -114,6 +114,14 @@ second OpenROAD process, which mirrors, checks the placement and writes
 have made the stage repeatable, at a cost of 1.6% in HPWL. The cause stays
 in the tool, so the README keeps it listed as a weakness.
 
+The release run R19 (commit e2787cf, from an empty build folder) placed
+with the committed scripts. Its ``place.def`` and ``place.odb`` are byte
+for byte those of the two split runs above, with 19,272 instances
+mirrored::
+
+  [INFO DPL-0020] Mirrored 19272 instances
+  [INFO DPL-0022] HPWL after           266761.9 u
+
 Not checked
 -----------
 

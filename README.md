@@ -18,43 +18,51 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R17: `make signoff` from an empty build folder
-at commit ff314c9, whose flow is that of commit 1578f9a. R16, an earlier
-rebuild with the same flow, signed off with figures within a few
-picoseconds of these. The records are in [runs/](runs/README.rst).
+Routed figures come from run R19, the release run: `make signoff` from a
+clean clone of commit e2787cf with an empty build folder, signed off by
+`signoff run signoff/sealskin_ofe.toml --release` (1.6d). The records are
+in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +44.8 ps at SS (sign-off, extracted) | R17 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R17 |
-| hold | every corner, 8 ps uncertainty | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R17 |
-| clock pin slew | at most 60 ps at TT | 39.2 ps worst | R17 |
-| pin slew | at most 0.32 ns | met at every corner (sign-off `electrical`) | R17 |
-| cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R17 |
-| SLVT share | at most 32% | 2.7% of logic cells (1,887 of 70,103) after the ECO (`scripts/check_layout.tcl`) | R17 |
-| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | bench |
-| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | bench |
-| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion | bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R17 |
-| outline | 2:1, long edge south, 47% starting utilisation | die 254.88 x 127.44 um; 50.4% of the core with macros when routed | R17 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 | R17 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R17 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R17 |
-| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 43 ps ahead of the clk register mean; clk port registers within 18.6 ps of the mean at SS (sign-off); clk mean insertion 299.9 ps, skew 59.0 ps over the clk registers, hclk mean +5.4 ps from the clk mean (`scripts/check_layout.tcl`) | R17 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R17 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R17 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R17 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.29% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R17 |
-| DRC, LVS | no error beyond a stock block's | both pass | R17 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` in both modes at every corner, with the project's own checks passing | R17 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +43.3 ps at SS (sign-off, extracted) | R19 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R19 |
+| hold | every corner, 8 ps uncertainty, 10 ps kept inside the block | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R19 |
+| clock pin slew | at most 60 ps at TT | 38.5 ps worst | R19 |
+| pin slew | at most 0.32 ns | 0.282 ns worst (sign-off `electrical`) | R19 |
+| cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R19 |
+| SLVT share | at most 32% | 2.7% of logic cells (1,895 of 70,101) after the ECO (`scripts/check_layout.tcl`) | R19 |
+| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | R19 bench |
+| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | R19 bench |
+| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion; planted faults `gather_late` and `gather_late_retimed` caught | R19 bench |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R19 |
+| outline | 2:1, long edge south, 47% starting utilisation, locked at 32,481 to 32,483 um2 | die 254.88 x 127.44 um (32,482 um2, sign-off `goals`); 50.4% of the core with macros when routed | R19 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 (also checked by the pin list view) | R19 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R19 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R19 |
+| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 42 ps ahead of the clk register mean; clk port registers within 18.7 ps of the mean at SS (sign-off); clk mean insertion 299.8 ps, skew 59.1 ps over the clk registers, hclk mean +5.5 ps from the clk mean (`scripts/check_layout.tcl`) | R19 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R19 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R19 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R19 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R19 |
+| DRC, LVS | no error beyond a stock block's | both pass | R19 |
+| timing models | the hand-off Liberty views time the block as it is | within 5 ps of the flat block per port group at SS, TT and FF (`scripts/check_model.tcl`, worst +4.6 ps) | R19 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` under `--release` in both modes at every corner, planted faults (7 of 7) and goals (4 of 4) included, with the project's own checks passing | R19 |
 
-The design is signed off: R17 rebuilt every stage, the hold ECO included,
-from an empty build folder, `signoff run signoff/sealskin_ofe.toml` (1.6d)
-on it ended with `SIGNOFF PASS`, and the project's own layout, scan, shift
-and reset checks passed on the same database. R16 had done the same with
-the same flow. No item is left in `signoff/pending`, so the file is gone. The SRAM macros
+## Status
+
+Closed: the block is signed off and released as 1.0 (below). R19 rebuilt
+every stage, the hold ECO included, from a clean clone and an empty build
+folder, and the release sign-off ended with `SIGNOFF PASS` with the
+project's own layout, scan, shift, reset and model read-back checks
+passing on the same database. No item is left in `signoff/pending`, so the
+file is gone. The locked outline goal, the throughput goals and the seven
+planted faults were judged in that run.
+
+Open: nothing that sign-off or the specification asks for. The SRAM macros
 have typical-only timing views and only the specification's power figures,
-so timing through them, power and IR drop are estimates.
+so timing through them, power and IR drop are estimates. The weaknesses
+below are known and left as they are.
 
 Known weaknesses:
 
@@ -74,17 +82,45 @@ Known weaknesses:
   runs only in passes without stalls, lets a flow stripe under 32 columns
   pause at each row start without bounding the pause, and no case has a
   stripe of 28 to 31 columns; a planted gather two cycles longer whose own
-  latency assertion was moved along is caught only by this check
+  latency assertion was moved along is caught at the ports only by this
+  check
+- the planted faults `gather_late` and `gather_late_retimed` cannot make a
+  pixel read a replaced window row, because the macro read comes three
+  cycles after admission and the earliest overwrite ten; they are caught by
+  the latency assertion and the pacing check, not by a late read, and no
+  planted fault moves the read itself later
 - the timing models are rewritten after `write_timing_model` (derated
   setup and hold values, a separate early library for hold); the read-back
   agrees with the flat block within 5 ps per port group, but the scan
-  ports, `rst_n` and loads other than 3 fF are not compared, and the models
-  list VDD and VSS as plain input pins
+  ports, `rst_n` and loads other than 3 fF are not compared, the models
+  list VDD and VSS as plain input pins, and the SS `ahb_*` input hold row
+  has read +4.6 ps in every run, within 0.4 ps of the tolerance
+
+## Release 1.0
+
+Release 1.0 is commit e2787cf. Run R19 signed it off: `make signoff
+THREADS=8` in a clean clone of that commit with an empty build folder, with
+`signoff run signoff/sealskin_ofe.toml --release` as its sign-off. The
+first invocation asked for `--release --record` together, which the
+sign-off command refuses, so it stopped at sign-off after building every
+stage (82 min 25 s); a second `make signoff SIGNOFF_ARGS=--release` in the
+same clone found every stage up to date and ran the release sign-off and
+the own checks (20 min 49 s). The record of R19 is
+[runs/r19_release.rst](runs/r19_release.rst). Commits after e2787cf change
+only documents and `runs/`.
+
+The hand-off set is made by `make gds views` from the routed database:
+GDS, abstract LEF, Liberty models at SS, TT and FF with an early model of
+each for hold, SPEF per corner, the final netlist, the functional and shift
+SDC written on the layout, the pin list and the scan description.
+[doc/integration.rst](doc/integration.rst) gives the SoC the measured
+throughput, clock insertion delays, reset sequencing, scan, power and grid
+figures, the allowed orientation and what rests on estimates.
 
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the passes of R10 to R17 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R19 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
 a report, a review or a failing test. None of these passes called for an RTL
