@@ -40,8 +40,8 @@ $(STAMPS)/floorplan.sum: flow/floorplan.tcl flow/config.tcl $(FLOW_DIR)/south_pi
 $(STAMPS)/pdn.sum: flow/pdn.tcl flow/config.tcl $(FLOW_DIR)/floorplan.odb FORCE
 $(STAMPS)/place.sum: flow/place.tcl flow/place_mirror.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/pdn.odb FORCE
 $(STAMPS)/scan.sum: flow/scan.tcl flow/config.tcl $(FLOW_DIR)/place.odb FORCE
-$(STAMPS)/resize.sum: flow/resize.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/scan.odb FORCE
-$(STAMPS)/cts.sum: flow/cts.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
+$(STAMPS)/resize.sum: flow/resize.tcl flow/resize_mirror.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/scan.odb FORCE
+$(STAMPS)/cts.sum: flow/cts.tcl flow/cts_mirror.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/resize.odb FORCE
 $(STAMPS)/groute.sum: flow/groute.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
 $(STAMPS)/eco.sum: flow/eco.tcl flow/hold_margins.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
@@ -81,9 +81,11 @@ $(FLOW_DIR)/scan.odb: $(STAMPS)/scan.sum
 
 $(FLOW_DIR)/resize.odb: $(STAMPS)/resize.sum
 	$(OPENROAD_RUN) flow/resize.tcl > $(LOGS)/resize.log 2>&1 || { tail -20 $(LOGS)/resize.log; exit 1; }
+	$(OPENROAD_RUN) flow/resize_mirror.tcl >> $(LOGS)/resize.log 2>&1 || { tail -20 $(LOGS)/resize.log; exit 1; }
 
 $(FLOW_DIR)/cts.odb: $(STAMPS)/cts.sum
 	$(OPENROAD_RUN) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	$(OPENROAD_RUN) flow/cts_mirror.tcl >> $(LOGS)/cts.log 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
 
 $(FLOW_DIR)/groute.odb: $(STAMPS)/groute.sum
 	$(OPENROAD_RUN) flow/groute.tcl > $(LOGS)/groute.log 2>&1 || { tail -20 $(LOGS)/groute.log; exit 1; }

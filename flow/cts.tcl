@@ -414,19 +414,6 @@ if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]}
   puts "hold repair stopped: $message"
 }
 detailed_placement
-optimize_mirroring
-check_placement -verbose
-estimate_parasitics -placement
 
-set report $report_dir/cts_timing.rpt
-sta::redirect_file_begin $report
-puts "corners slow (SS) and fast (FF), constraints constraints/sealskin_ofe_func.sdc, placement parasitics, propagated clocks"
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_clock_skew -digits 1
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1
-sta::redirect_file_end
-
-write_db $flow_dir/cts.odb
+# mirroring and the stage's report follow in flow/cts_mirror.tcl, a process of its own
+write_db $flow_dir/cts_legal.odb
