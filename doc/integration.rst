@@ -82,7 +82,7 @@ block's own extraction at each corner.
 ========= ======== ===================== =====================
 clock     corner   mean early arrival    mean late arrival
 ========= ======== ===================== =====================
-``clk``   SS       257.5 ps              299.9 ps
+``clk``   SS       257.6 ps              299.9 ps
 ``clk``   TT       193.6 ps              224.6 ps
 ``clk``   FF       159.0 ps              183.7 ps
 ``hclk``  SS       266.2 ps              305.3 ps
@@ -90,12 +90,12 @@ clock     corner   mean early arrival    mean late arrival
 ``hclk``  FF       156.2 ps              177.8 ps
 ========= ======== ===================== =====================
 
-The arrivals are those of run R19's database, measured by ``make
+The arrivals are those of run R21's database, measured by ``make
 check-model`` over 9,458 ``clk`` and 144 ``hclk`` register clock pins. They
 count from the input of the ``BUFx4_ASAP7_75t_R`` that the constraints put
 on every input port, clock ports included, which adds about 54 ps at SS on
 ``clk``. The spread of ``clk`` arrivals over the registers at SS is 59.1 ps
-(run R19, ``scripts/check_layout.tcl``).
+(run R21, ``scripts/check_layout.tcl``).
 
 The timing models carry each corner's insertion in their arcs, counted from
 the clock pin. Each corner has two models: ``sealskin_ofe_<corner>.lib``
@@ -161,13 +161,13 @@ Every flip-flop passes the chain on from its inverting output, so a chain of
 odd length delivers its data inverted at ``scan_out``. Chains 11 to 14 start
 with the ``hclk`` register file's flip-flops (29, 99, 2 and 10 of them) and
 continue through a lockup latch into ``clk`` flip-flops. The figures are
-those of run R19's database.
+those of run R21's database.
 
 Power and grid
 --------------
 
 At the workload of the testbench (the flow pass of the ``workload`` run) at
-the typical corner, the block draws 103.3 mW (run R19, sign-off ``power``).
+the typical corner, the block draws 103.3 mW (run R21, sign-off ``power``).
 The ten SRAM macros are counted at the specification's figures, 2 mW for
 each 128x64 register file and 4 mW for each 64x256 RAM, so that part is an
 estimate.
@@ -180,7 +180,7 @@ from the block's lower edge, and feeds each rail at every crossing of an M8
 strap with an M7 strap of the same net. The specification gives the block a
 static drop of 3% of the supply per rail, counted from those crossings, and
 leaves the rest of the SoC's budget to its M8 and M9 grid and its bumps. At
-that power the worst rail drops 2.28% inside the block (run R19, sign-off
+that power the worst rail drops 2.28% inside the block (run R21, sign-off
 ``ir``), 0.72% of the supply below the block's share. M8 and M9 are not
 used inside the block.
 
@@ -197,7 +197,7 @@ frame at 1.125 GHz has 18,750,000 cycles. The expansion passes of the new
 frame cost no more than one iteration over the three levels, which leaves
 15,766,880 cycles, or five warp-solve iterations at every level with about
 0.85 million cycles to spare. The figures come from the ``workload`` run of
-the testbench in sign-off run R19.
+the testbench in sign-off run R21.
 
 What rests on estimates
 -----------------------

@@ -210,14 +210,36 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r19_release.rst`
+   * - R20
+     - c4dade5
+     - every stage of R19's flow from a clean clone and an empty build folder on a new machine; then the stages from scan stitching run again from its databases
+     - +45.1 (sign-off, extracted)
+     - 0
+     - both modes met, +10.5 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r20_r21.rst`
+   * - R21
+     - 742abc0
+     - release: resize and clock tree stages mirroring in a process of their own; every stage from a clean clone and an empty build folder, ``signoff run --release``
+     - +43.3 (sign-off, extracted)
+     - 0
+     - both modes met, +10.6 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 50.4% of the core with macros
+     - `r20_r21.rst`
 
 
 ``runs/signoff.csv`` holds the figures of R19 as written by
 ``signoff run signoff/sealskin_ofe.toml --record`` on R19's database;
-sign-off's ``record`` check compares later runs with it.
+sign-off's ``record`` check compares later runs with it; R20 and R21 passed
+that comparison (18 of 18 items).
 
 ``placement_repeat.rst`` records why two placements of one database
-differed and how the stage was made to repeat, and
+differed and how the stage was made to repeat, ``r20_r21.rst`` the same
+for the resize and clock tree stages, and
 ``model_readback.rst`` the read-back of the timing models.
 
 ``own_check_faults.rst`` records each of the project's own checks run once

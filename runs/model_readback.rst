@@ -206,6 +206,9 @@ difference was again the SS ``ahb_*`` input hold, +4.6 ps::
   ok   fast    s_axis_out setup block   384.0 model   380.5 difference   -3.5   hold block    43.4 model    46.7 difference   +3.3
   check_model: all passed within 5.0 ps, slacks in ps
 
+The release run R21 (commit 742abc0) gave the same largest difference,
++4.6 ps on that row, and passed all 18 rows.
+
 That row stays within 0.4 ps of the tolerance in every run so far, so a
 change to the ``hclk`` port net or its first buffer can make the check fail
 without a fault in the model.

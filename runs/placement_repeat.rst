@@ -129,7 +129,11 @@ The whole stage was not run at one thread. Only the mirroring pass was,
 because global placement at one thread would take several times as long.
 The split was shown repeatable in two runs on one machine. Its result
 still depends on the heap layout of the second process, which a different
-OpenROAD build or C library can change. The later stages were not checked
-for the same kind of ordering, and sign-off was not rerun on the split
-flow's placement. The layout image was written before mirroring in the
-split runs.
+OpenROAD build or C library can change. At the time of these runs the
+later stages were not checked for the same kind of ordering, and sign-off
+was not rerun on the split flow's placement; R19 later signed it off. The
+layout image was written before mirroring in the split runs.
+
+The later stages were checked afterwards: the clock tree stage parted at
+its own mirroring pass in the same way, and the resize and clock tree
+stages now mirror in a process of their own too (``r20_r21.rst``).

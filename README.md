@@ -18,40 +18,40 @@ are in [doc/interface.rst](doc/interface.rst), the review table is
 
 ## Targets and results
 
-Routed figures come from run R19, the release run: `make signoff` from a
-clean clone of commit e2787cf with an empty build folder, signed off by
+Routed figures come from run R21, the release run: `make signoff` from a
+clean clone of commit 742abc0 with an empty build folder, signed off by
 `signoff run signoff/sealskin_ofe.toml --release` (1.6d). The records are
 in [runs/](runs/README.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +43.3 ps at SS (sign-off, extracted) | R19 |
-| hclk | 2.5 ns, 75 ps uncertainty | met | R19 |
-| hold | every corner, 8 ps uncertainty, 10 ps kept inside the block | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R19 |
-| clock pin slew | at most 60 ps at TT | 38.5 ps worst | R19 |
-| pin slew | at most 0.32 ns | 0.282 ns worst (sign-off `electrical`) | R19 |
-| cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R19 |
-| SLVT share | at most 32% | 2.7% of logic cells (1,895 of 70,101) after the ECO (`scripts/check_layout.tcl`) | R19 |
-| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | R19 bench |
-| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | R19 bench |
-| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion; planted faults `gather_late` and `gather_late_retimed` caught | R19 bench |
-| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R19 |
-| outline | 2:1, long edge south, 47% starting utilisation, locked at 32,481 to 32,483 um2 | die 254.88 x 127.44 um (32,482 um2, sign-off `goals`); 50.4% of the core with macros when routed | R19 |
-| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 (also checked by the pin list view) | R19 |
-| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R19 |
-| clock gating | throughout | 97.1% of flip-flops behind clock gates | R19 |
-| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 42 ps ahead of the clk register mean; clk port registers within 18.7 ps of the mean at SS (sign-off); clk mean insertion 299.8 ps, skew 59.1 ps over the clk registers, hclk mean +5.5 ps from the clk mean (`scripts/check_layout.tcl`) | R19 |
-| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R19 |
-| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R19 |
-| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R19 |
-| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R19 |
-| DRC, LVS | no error beyond a stock block's | both pass | R19 |
-| timing models | the hand-off Liberty views time the block as it is | within 5 ps of the flat block per port group at SS, TT and FF (`scripts/check_model.tcl`, worst +4.6 ps) | R19 |
-| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` under `--release` in both modes at every corner, planted faults (7 of 7) and goals (4 of 4) included, with the project's own checks passing | R19 |
+| clk | 889 ps at SS, 0.63 V, 100 C, 5% OCV, 25 ps uncertainty | setup met in both modes at every corner, +43.3 ps at SS (sign-off, extracted) | R21 |
+| hclk | 2.5 ns, 75 ps uncertainty | met | R21 |
+| hold | every corner, 8 ps uncertainty, 10 ps kept inside the block | met in both modes at every corner, +10.6 ps worst (sign-off, extracted) | R21 |
+| clock pin slew | at most 60 ps at TT | 38.5 ps worst | R21 |
+| pin slew | at most 0.32 ns | 0.282 ns worst (sign-off `electrical`) | R21 |
+| cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R21 |
+| SLVT share | at most 32% | 2.7% of logic cells (1,895 of 70,101) after the ECO (`scripts/check_layout.tcl`) | R21 |
+| throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | R21 bench |
+| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | R21 bench |
+| gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion; planted faults `gather_late` and `gather_late_retimed` caught | R21 bench |
+| window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R21 |
+| outline | 2:1, long edge south, 47% starting utilisation, locked at 32,481 to 32,483 um2 | die 254.88 x 127.44 um (32,482 um2, sign-off `goals`); 50.4% of the core with macros when routed | R21 |
+| pins | streams south in the DMA's order, the rest west | 329 south in order on M5, 123 west on M4 (also checked by the pin list view) | R21 |
+| layers | signals M1 to M7, supply pins on M7 | routed on M2 to M7, supply pins on M7 (sign-off `routing` passes) | R21 |
+| clock gating | throughout | 97.1% of flip-flops behind clock gates | R21 |
+| clock tree | macros tapped early, port registers near the mean; the specification's tree targets (clk mean insertion at most 350 ps, skew at most 100 ps, hclk mean 20 ps before to 10 ps after the clk mean) | every macro 21 to 42 ps ahead of the clk register mean; clk port registers within 18.7 ps of the mean at SS (sign-off); clk mean insertion 299.9 ps, skew 59.1 ps over the clk registers, hclk mean +5.4 ps from the clk mean (`scripts/check_layout.tcl`) | R21 |
+| scan | 16 chains within 10% | 16 chains of 599 or 600, shift simulation through all of them on the routed netlist passes | R21 |
+| reset | no control output unknown after reset | four-state Icarus run of the synthesized netlist passes | R21 |
+| RTL match | final netlist equal to the RTL | sign-off's `rtl` and `equiv` pass | R21 |
+| static IR drop | 3% per rail, fed at the SoC's M8 crossings | 2.28% worst rail at 103.3 mW (an estimate: the SRAMs have only the specification's power figures) | R21 |
+| DRC, LVS | no error beyond a stock block's | both pass | R21 |
+| timing models | the hand-off Liberty views time the block as it is | within 5 ps of the flat block per port group at SS, TT and FF (`scripts/check_model.tcl`, worst +4.6 ps) | R21 |
+| sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` under `--release` in both modes at every corner, planted faults (7 of 7) and goals (4 of 4) included, with the project's own checks passing | R21 |
 
 ## Status
 
-Closed: the block is signed off and released as 1.0 (below). R19 rebuilt
+Closed: the block is signed off and released as 1.0 (below). R21 rebuilt
 every stage, the hold ECO included, from a clean clone and an empty build
 folder, and the release sign-off ended with `SIGNOFF PASS` with the
 project's own layout, scan, shift, reset and model read-back checks
@@ -75,9 +75,13 @@ Known weaknesses:
 - the 10 ps of hold margin kept inside the block allows for flat timing at
   the SoC top reading a few picoseconds worse; no SoC top exists here, so
   that allowance is not measured on this block
-- the placement stage repeats only through a workaround for the mirroring
-  pass's address order, which a different OpenROAD build or C library can
-  undo; the later stages were not checked for repeatability
+- the placement, resize and clock tree stages repeat only through a
+  workaround for the mirroring pass's address order, which a different
+  OpenROAD build or C library can undo; two runs of the stages from scan
+  stitching to the setup ECO gave identical databases on one machine, but
+  the hold ECO's incremental route parted in its track assignment (cause
+  not traced), so a rebuild repeats the routed block only to within a few
+  hundred wire segments and the figures to within the spread of R19 to R21
 - the testbench's pacing check (one frame-1 beat per cycle within a stripe)
   runs only in passes without stalls, lets a flow stripe under 32 columns
   pause at each row start without bounding the pause, and no case has a
@@ -98,16 +102,21 @@ Known weaknesses:
 
 ## Release 1.0
 
-Release 1.0 is commit e2787cf. Run R19 signed it off: `make signoff
-THREADS=8` in a clean clone of that commit with an empty build folder, with
-`signoff run signoff/sealskin_ofe.toml --release` as its sign-off. The
-first invocation asked for `--release --record` together, which the
-sign-off command refuses, so it stopped at sign-off after building every
-stage (82 min 25 s); a second `make signoff SIGNOFF_ARGS=--release` in the
-same clone found every stage up to date and ran the release sign-off and
-the own checks (20 min 49 s). The record of R19 is
-[runs/r19_release.rst](runs/r19_release.rst). Commits after e2787cf change
-only documents and `runs/`.
+Release 1.0 is commit 742abc0. Run R21 signed it off: `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` in a clean clone of that commit with an
+empty build folder, with `signoff run signoff/sealskin_ofe.toml --release`
+as its sign-off, in one invocation of 1 h 28 min 42 s that ended with
+`SIGNOFF PASS` and every own check passing. The record of R21 is
+[runs/r20_r21.rst](runs/r20_r21.rst). Commits after 742abc0 change only
+documents and `runs/`.
+
+An earlier release run, R19, signed off commit e2787cf in the same way
+([runs/r19_release.rst](runs/r19_release.rst)); `runs/signoff.csv` holds
+its figures, and R21 passed the record comparison against them. A rebuild
+of that flow, R20, gave routed figures a few picoseconds apart, which traced
+to the mirroring pass of the clock tree stage. Commit 742abc0 runs the
+mirroring of the resize and clock tree stages in a process of their own,
+and R21 is the release of that flow.
 
 The hand-off set is made by `make gds views` from the routed database:
 GDS, abstract LEF, Liberty models at SS, TT and FF with an early model of
@@ -120,7 +129,7 @@ figures, the allowed orientation and what rests on estimates.
 ## RTL freeze
 
 The RTL is frozen at the content of commit 2409dbf, the last commit that
-changed `rtl/`, with the passes of R10 to R19 made from it. At 47% utilization
+changed `rtl/`, with the passes of R10 to R21 made from it. At 47% utilization
 the floorplan gives a die of 254.88 x 127.44 um (core 250.56 x 123.12 um),
 2:1 with the long edge south. From here on an RTL change needs a reason from
 a report, a review or a failing test. None of these passes called for an RTL
@@ -205,6 +214,10 @@ order of their addresses, which after a multithreaded placement vary from
 run to run, so R16 and R17 parted there. The pass now runs in a second
 OpenROAD process on the legalized database, which made two runs of the
 placement stage identical
-([runs/placement_repeat.rst](runs/placement_repeat.rst)). The cause is in
-the tool and the workaround rests on the heap layout of that short process,
-and the later stages were not checked for the same kind of variation.
+([runs/placement_repeat.rst](runs/placement_repeat.rst)). The clock tree
+stage parted in the same way after R19, so the resize and clock tree stages
+mirror in a second process too; two runs from one database then gave
+identical databases through routing and the setup ECO, and parted in the
+hold ECO's incremental route ([runs/r20_r21.rst](runs/r20_r21.rst)). The
+cause of the mirroring difference is in the tool and the workaround rests
+on the heap layout of those short processes.
