@@ -173,7 +173,7 @@ pointed at the scan-stitched database, `signoff run --early` on the placed
 database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
 the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit c4dade5 with an empty HOME took 11 min 15 s on 8 threads and
+clone of commit 43e991f with an empty HOME took 10 min 12 s on 8 threads and
 passed.
 
 The specification's goals are judged in two places. The throughput goals
