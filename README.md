@@ -80,8 +80,9 @@ Known weaknesses:
   OpenROAD build or C library can undo; two runs of the stages from scan
   stitching to the setup ECO gave identical databases on one machine, but
   the hold ECO's incremental route parted in its track assignment (cause
-  not traced), so a rebuild repeats the routed block only to within a few
-  hundred wire segments and the figures to within the spread of R19 to R21
+  not traced), so a rebuild is not shown to repeat the routed block byte
+  for byte; the full runs R19, R20 and R21 part by at most 1.8 ps of setup
+  slack and 0.2 ps of hold slack
 - the testbench's pacing check (one frame-1 beat per cycle within a stripe)
   runs only in passes without stalls, lets a flow stripe under 32 columns
   pause at each row start without bounding the pause, and no case has a
