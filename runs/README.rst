@@ -232,10 +232,11 @@ stay empty until the clock tree and routing exist.
      - `r20_r21.rst`
 
 
-``runs/signoff.csv`` holds the figures of R19 as written by
-``signoff run signoff/sealskin_ofe.toml --record`` on R19's database;
-sign-off's ``record`` check compares later runs with it; R20 and R21 passed
-that comparison (18 of 18 items).
+``runs/signoff.csv`` holds the figures of R21 as written by
+``signoff run signoff/sealskin_ofe.toml --record`` on R21's database (a run
+of its own after the release sign-off, 29 passed, 15 min 25 s); sign-off's
+``record`` check compares later runs with it. R20 and R21 passed that
+comparison against R19's figures (18 of 18 items).
 
 ``placement_repeat.rst`` records why two placements of one database
 differed and how the stage was made to repeat, ``r20_r21.rst`` the same

@@ -85,7 +85,10 @@ ended with::
   check_model: all passed within 5.0 ps, slacks in ps
 
 Sign-off's report marks the run as a release. The record check compared
-R21 with R19's figures in ``signoff.csv``. The margins that the
+R21 with R19's figures in ``signoff.csv``. A separate ``signoff run
+signoff/sealskin_ofe.toml --record`` on R21's database then passed (29
+passed, 15 min 25 s) and wrote ``runs/signoff.csv``, which now holds R21's
+figures. The margins that the
 specification keeps were held: setup is positive at every corner and every
 hold check keeps at least 10 ps::
 

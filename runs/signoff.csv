@@ -7,11 +7,11 @@ sealskin_ofe,die_area_um2,32481.9
 sealskin_ofe,excepted_endpoints,136
 sealskin_ofe,exceptions,9
 sealskin_ofe,hd_flow_pass_cycles,2.26624e+06
-sealskin_ofe,hold_slack_ns,0.010636
+sealskin_ofe,hold_slack_ns,0.010637
 sealskin_ofe,max_delays_ns,0.889
 sealskin_ofe,period_ns,0.889
-sealskin_ofe,power_mw,103.276
-sealskin_ofe,setup_slack_ns,0.043332
+sealskin_ofe,power_mw,103.277
+sealskin_ofe,setup_slack_ns,0.043334
 sealskin_ofe,synth_cells,60720
 sealskin_ofe,timed_endpoints,52567
-sealskin_ofe,wire_length_um,365109
+sealskin_ofe,wire_length_um,365114

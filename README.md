@@ -112,8 +112,10 @@ as its sign-off, in one invocation of 1 h 28 min 42 s that ended with
 documents and `runs/`.
 
 An earlier release run, R19, signed off commit e2787cf in the same way
-([runs/r19_release.rst](runs/r19_release.rst)); `runs/signoff.csv` holds
-its figures, and R21 passed the record comparison against them. A rebuild
+([runs/r19_release.rst](runs/r19_release.rst)), and R21 passed the record
+comparison against R19's figures. `runs/signoff.csv` now holds R21's
+figures, written by `signoff run --record` in a run of its own on R21's
+database, since the sign-off command takes no record in a release run. A rebuild
 of that flow, R20, gave routed figures a few picoseconds apart, which traced
 to the mirroring pass of the clock tree stage. Commit 742abc0 runs the
 mirroring of the resize and clock tree stages in a process of their own,
