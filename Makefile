@@ -198,7 +198,7 @@ model-check:
 	python3 model/test_model.py
 	rm -rf $(FLOW_DIR)/cases
 	python3 model/gen_cases.py $(FLOW_DIR)/cases > /dev/null
-	diff -r tests/cases $(FLOW_DIR)/cases
+	diff -r -x eco1 tests/cases $(FLOW_DIR)/cases
 
 # sign-off groups that need only the sources, with the placement check on the scan-stitched database,
 # which measures the die for the outline goal
@@ -215,3 +215,5 @@ ci: model-check ci-flow signoff-function signoff-early reset-xcheck
 # four-state reset check of the synthesized netlist
 reset-xcheck: $(FLOW_DIR)/synth.v
 	scripts/reset_xcheck.sh
+
+include eco/eco1.mk

@@ -1,0 +1,99 @@
+{
+  "top": "sealskin_ofe",
+  "files": [
+    "build/eco1/src/rtl/ofe_pkg.sv",
+    "build/eco1/src/rtl/ofe_round_sat.sv",
+    "build/eco1/src/rtl/ofe_mult.sv",
+    "build/eco1/src/rtl/ofe_clock_gate.sv",
+    "build/eco1/src/rtl/ofe_sync.sv",
+    "build/eco1/src/rtl/ofe_reset_sync.sv",
+    "build/eco1/src/rtl/ofe_regfile_128x64.sv",
+    "build/eco1/src/rtl/ofe_ram_64x256.sv",
+    "build/eco1/src/rtl/ofe_regs.sv",
+    "build/eco1/src/rtl/ofe_sequencer.sv",
+    "build/eco1/src/rtl/ofe_stream_in.sv",
+    "build/eco1/src/rtl/ofe_stream_out.sv",
+    "build/eco1/src/rtl/ofe_window.sv",
+    "build/eco1/src/rtl/ofe_interp.sv",
+    "build/eco1/src/rtl/ofe_gather.sv",
+    "build/eco1/src/rtl/ofe_build.sv",
+    "build/eco1/src/rtl/ofe_average.sv",
+    "build/eco1/src/rtl/ofe_polyexp.sv",
+    "build/eco1/src/rtl/ofe_solve.sv",
+    "build/eco1/src/rtl/sealskin_ofe.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "ofe_tb",
+    "files": [
+      "build/eco1/src/tb/ofe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=exp_narrow +seed=1",
+      "+test=flow_basic +seed=2",
+      "+test=flow_reach +seed=3",
+      "+test=flow_tiny +seed=4",
+      "+test=flow_sat +seed=5",
+      "+test=framing +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=ahb_reset +seed=8",
+      "+test=registers +seed=9",
+      "+test=control +seed=10",
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/eco1/src/model/ofe_model.py",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "eco/eco1.mk",
+    "sdc": [
+      "constraints/sealskin_ofe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A High-Performance FPGA Implementation of Farneback Optical Flow Algorithm with Vivado High Level Synthesis",
+      "Software and hardware co-implementation of optical flow on Zynq"
+    ]
+  }
+}
