@@ -117,7 +117,7 @@ prior flow ``(dx, dy)`` at this level's scale and the stripe offset
 offset and clamped to the window's reach:
 
 * ``ex = clamp(dx - 64 ox, -384, 383)`` and ``ey = clamp(dy - 64 oy, -384, 383)``,
-  where the difference needs 18 bits before the clamp
+  where the difference needs 17 bits before the clamp
 * window column ``u = x + 6 + (ex >>> 6)``, fraction ``fx = ex & 63``
 * window row ``j = y + 6 + (ey >>> 6)``, fraction ``fy = ey & 63``
 
@@ -243,8 +243,9 @@ register file takes ``ahb_hresetn`` directly as a synchronous reset.
 Only control state is reset. Datapath registers are not.
 
 Every clock gate's enable is ORed with its domain's reset, so a gated
-register sees the clock while reset is asserted. The clock gates' test enable
-is ``scan_en``.
+register sees the clock while reset is asserted. The gate of the held
+configuration is the exception, since the held copy has no reset (see
+Crossings). The clock gates' test enable is ``scan_en``.
 
 Crossings
 ---------
