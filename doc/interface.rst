@@ -7,6 +7,17 @@ This document specifies what can be seen at the ports and registers, fully
 enough to verify the block from. The arithmetic of the results is in the
 specification.
 
+Revisions
+---------
+
+Two revisions of the block are described. Revision 1.0 is release 1.0.
+Revision 1.1 adds the CLAMPED register, which reports how many frame-1 beats
+of the last pass sampled frame 2 at the edge of the window's reach, and
+changes the value of ID. Ports, pins, pin order and outline are the same in
+both revisions, and the abstract LEF differs only in its comment lines. Beat
+formats, stream behaviour and the other registers are also unchanged. Text
+that names no revision applies to both.
+
 Ports
 -----
 
@@ -128,25 +139,29 @@ Registers
 ---------
 
 The registers are 32 bits wide at word addresses. Reads of unmapped
-addresses return 0 and writes to them are ignored. Every transfer completes
-without wait states with an OKAY response. A write updates only the byte
-lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select.
+addresses return 0. Writes to unmapped addresses and to read-only registers
+are ignored. Every transfer completes without wait states with an OKAY
+response. A write updates only the byte lanes that ``ahb_hsize`` and
+``ahb_haddr[1:0]`` select.
 
-======= ========= ====== ===========================================================
-offset  name      access fields
-======= ========= ====== ===========================================================
-0x000   ID        RO     [31:0] 0x4F46_4531
-0x004   CTRL      WO     [0] START: writing 1 requests a pass; reads 0
-0x008   STATUS    RO/W1C [0] BUSY (RO); [1] DONE; [2] ABORTED; [3] START_IGNORED;
-                         [4] FRAME1_ERROR; [5] FRAME2_ERROR
-0x00C   PASS      RW     [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
-0x010   SIZE      RW     [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
-0x014   SHIFT     RW     [4:0] BUILD_SHIFT
-0x018   LAMBDA    RW     [23:0] determinant constant
-======= ========= ====== ===========================================================
+======= ========= ====== ======== ===========================================================
+offset  name      access revision fields
+======= ========= ====== ======== ===========================================================
+0x000   ID        RO     1.0, 1.1 [31:0] 0x4F46_4531 in 1.0, 0x4F46_4532 in 1.1
+0x004   CTRL      WO     1.0, 1.1 [0] START: writing 1 requests a pass; reads 0
+0x008   STATUS    RO/W1C 1.0, 1.1 [0] BUSY (RO); [1] DONE; [2] ABORTED; [3] START_IGNORED;
+                                  [4] FRAME1_ERROR; [5] FRAME2_ERROR
+0x00C   PASS      RW     1.0, 1.1 [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
+0x010   SIZE      RW     1.0, 1.1 [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
+0x014   SHIFT     RW     1.0, 1.1 [4:0] BUILD_SHIFT
+0x018   LAMBDA    RW     1.0, 1.1 [23:0] determinant constant
+0x01C   CLAMPED   RO     1.1      [23:0] clamp count of the last pass; [31:24] read 0
+======= ========= ====== ======== ===========================================================
 
-All RW fields reset to 0. LEVEL has no effect on the block and is kept for the
-driver. The sticky STATUS bits [5:1] clear when 1 is written to them.
+All RW fields reset to 0, and so does CLAMPED. LEVEL has no effect on the
+block and is kept for the driver. The sticky STATUS bits [5:1] clear when 1
+is written to them. In revision 1.0 the address 0x01C is unmapped and reads
+0, so a driver tells the revisions apart by ID.
 
 =============== ==================================================================
 bit             set when
@@ -168,6 +183,19 @@ DONE and ABORTED refer to a pass started since the last register reset. A
 pass that was already running when ``ahb_hresetn`` was asserted ends with
 BUSY falling and sets neither bit.
 
+CLAMPED counts the frame-1 beats of the last pass whose relative sample was
+clamped to the window's reach in x, in y or in both (see the specification,
+Gather and interpolation). Each beat counts once. A halo beat counts in every
+stripe that carries it, which makes the count follow the frame-1 beats rather
+than the output pixels. An expansion pass leaves 0. Because a pass has at
+most about 4.6 million frame-1 beats (2047 rows of 43 stripes of 52 beats),
+which is below 2^24, the count cannot wrap.
+
+CLAMPED is loaded with the count on the ``hclk`` edge that sets DONE and with
+0 on the edge that sets ABORTED. It holds its value otherwise, and clearing
+DONE or ABORTED does not change it. CLAMPED therefore always belongs to the
+pass that STATUS reports.
+
 Programming
 -----------
 
@@ -175,6 +203,11 @@ A pass is started by writing PASS, SIZE, SHIFT and LAMBDA, then 1 to CTRL,
 and waiting for BUSY to fall. The core copies the configuration at START, so
 writes to the configuration registers during a pass take effect at the next
 pass. A STATUS read in the cycle after the START write already shows BUSY.
+
+In revision 1.1 CLAMPED is read after a flow pass has ended with DONE. It
+tells the driver how many pixels sampled frame 2 at the edge of the window's
+reach. The solved flow of those pixels is limited by the reach, and another
+pyramid level or iteration is needed for them.
 
 Resets
 ------
