@@ -240,6 +240,24 @@ acknowledge                      withdrawn; the core either started the pass, an
 both                             the block returns to its reset state
 ================================ ====================================================
 
+In revision 1.1 the resets act on CLAMPED as below. The count behind
+CLAMPED is cleared in the core when a pass starts and is not cleared by
+``rst_n``.
+
+================================ ====================================================
+event                            CLAMPED in revision 1.1
+================================ ====================================================
+``ahb_hresetn``                  returns to 0. A pass already running then ends
+                                 setting neither DONE nor ABORTED, and CLAMPED stays
+                                 0
+power-up                         0 after ``ahb_hresetn``. The count itself is unknown
+                                 until the first pass starts and cannot be read
+                                 before then
+``rst_n`` during a pass          the pass ends with ABORTED set, and CLAMPED loads 0
+``rst_n`` between the last       the pass ends either with DONE and the full count or
+result and DONE                  with ABORTED and 0, never with a partial count
+================================ ====================================================
+
 An AHB-Lite transfer whose address phase falls in the first ``hclk`` cycle
 after ``ahb_hresetn`` is released is taken normally. A pass may be started in
 the first ``hclk`` cycle after the core's reset has ended as seen by BUSY.
@@ -251,11 +269,17 @@ Contention
 requests that meet                 outcome
 ================================== =====================================================
 START while BUSY                   ignored; START_IGNORED set; the running pass is
-                                   unaffected
+                                   unaffected, and CLAMPED (1.1) keeps its value
 write to PASS, SIZE, SHIFT or      takes effect at the next START
 LAMBDA during a pass
 W1C write to STATUS in the cycle   the set wins: the bit reads 1 afterwards
 an event sets the same bit
+read of CLAMPED while BUSY (1.1)   returns the value left by the previous pass
+read of CLAMPED whose data phase   returns the new count, which is loaded on the same
+is the first ``hclk`` cycle after  edge as DONE
+DONE is set (1.1)
+write to 0x01C                     ignored, as a write to an unmapped address in 1.0
+                                   and to a read-only register in 1.1
 frame-2 fill against gather reads  a window row is written only when no pixel in flight
                                    or waiting can read the row it replaces; the fill
                                    stalls the frame-2 stream until then
