@@ -17,6 +17,19 @@ microarchitecture and the physical plan. The reference model
 (``model/ofe_model.py``) implements the arithmetic below exactly, and the
 testbench compares every result bit for bit against it.
 
+Revisions
+---------
+
+Revision 1.0 is release 1.0 (commit 742abc0), which keeps its own sign-off.
+Revision 1.1 adds the clamp count and the CLAMPED register that reports it.
+It is made by a functional ECO on the routed database of release 1.0. The RTL
+change is kept as a patch that the build applies to copies of the frozen
+sources, and the ECO keeps every unchanged cell of the layout in place. Ports,
+pins, pin order and outline are unchanged, and so is the abstract LEF apart
+from its comment lines. Cell counts, scan chain lengths and the figures of
+the physical plan are those of release 1.0. Text that names no revision
+applies to both.
+
 Passes and stripes
 ------------------
 
@@ -142,6 +155,14 @@ with the displacement at which frame 2 was actually sampled. With the raw
 prior, a clamped pixel would add the clamped-off part of its flow on every
 iteration and diverge.
 
+In revision 1.1 the gather also counts the frame-1 beats of a pass whose
+relative sample was clamped, in x, in y or in both. A beat is clamped when
+``dx - 64 ox`` or ``dy - 64 oy`` lies outside -384 to 383, and it counts once.
+Such a pixel sampled frame 2 at the edge of the window's reach, and its solved
+flow is limited there. The count tells the driver how many pixels need
+another pyramid level or iteration. It is read from the CLAMPED register
+(interface document, Registers).
+
 Equation build
 --------------
 
@@ -244,8 +265,10 @@ Only control state is reset. Datapath registers are not.
 
 Every clock gate's enable is ORed with its domain's reset, so a gated
 register sees the clock while reset is asserted. The gate of the held
-configuration is the exception, since the held copy has no reset (see
-Crossings). The clock gates' test enable is ``scan_en``.
+configuration is an exception, since the held copy has no reset (see
+Crossings). In revision 1.1 the gate of the clamp count is another, because
+its count must survive a core reset (see Clamp count). The clock gates' test
+enable is ``scan_en``.
 
 Crossings
 ---------
@@ -283,6 +306,10 @@ first cycle was open during the reset: the core acknowledges it without
 starting a pass and leaves its reset flag set, so the register file reports
 ABORTED when BUSY falls.
 
+In revision 1.1 the clamp count also crosses from clk to hclk. It needs no
+synchronizer, because it is stable whenever the register file loads it (see
+Clamp count).
+
 Scan
 ----
 
@@ -316,7 +343,7 @@ module                    function
 ``ofe_stream_in``         two-entry skid buffer at a 128-bit input, beat counting, framing check
 ``ofe_stream_out``        three-entry output buffer at the 64-bit result port
 ``ofe_window``            frame-2 fill, eight window macros, fill release
-``ofe_gather``            admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue
+``ofe_gather``            admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue, clamp count (1.1)
 ``ofe_interp``            bilinear interpolation of the five coefficients
 ``ofe_build``             matrix and right-hand terms and their narrowing
 ``ofe_average``           vertical window in the two averaging macros, horizontal window, luma rows in an expansion pass
@@ -475,6 +502,39 @@ The output buffer holds three beats, the first of which is the output
 register on the pins. ``m_axis_out_tready`` is the only stream input without
 a pin register: it decides in the same cycle whether the beat on the pins
 has left and loads the output register.
+
+Clamp count
+~~~~~~~~~~~
+
+The clamp count of revision 1.1 is a 24-bit counter in the clk domain, kept
+in ``ofe_gather`` beside the clamp. It increments in each cycle in which G1
+holds a beat whose unclamped relative sample (``sample_x`` or ``sample_y``,
+17 bits in units of 1/64 pixel) lies outside -384 to 383. The counter only
+observes G1 and adds nothing to the pipeline, and the gather latency stays 8
+cycles.
+
+The counter is cleared by the pass start, the one-cycle pulse that goes with
+the rise of acknowledge, and by nothing else. The core reset does not clear
+it, and the count is frozen from the end of a pass until the next accepted
+START leads to a pass start. Its clock gate is enabled by the pass start or
+by a clamped beat in G1. Unlike every other clk gate, this enable
+deliberately leaves out the core reset. A reset term would clock the counter
+while the core is in reset and change the count of a finished pass before the
+register file loads it.
+
+The register file loads CLAMPED from the count on the hclk edge that sets
+DONE, loads 0 on the edge that sets ABORTED, and holds it otherwise. Its
+clock gate is enabled on those edges and by ``ahb_hresetn``, which resets
+CLAMPED to 0. CLAMPED therefore always belongs to the pass that STATUS
+reports.
+
+The count crosses from clk to hclk without a synchronizer. When the register
+file sets DONE, the core has been idle for the two hclk cycles of the idle
+synchronizer. The core starts no pass before the next START, which the
+register file accepts only after that edge, and a core reset in this interval
+leaves the count as it is. The count is therefore stable when it is loaded,
+and the path is a qualified crossing under the one-clk-period bound that
+applies to every path between the two clocks.
 
 Frame budget
 ------------
