@@ -13,7 +13,7 @@ ECO_OPENROAD = $(ECO_RUN) $(OPENROAD_RUN)
 ECO_REGISTERS := u_gather.clamp_count*,u_regs.clamped*
 ECO_OUTPUTS := ahb_hrdata*
 
-.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-views eco1-check-layout eco1-check-scan eco1-scan-shift eco1-check-model eco1-lef signoff-eco1 signoff-eco1-function
+.PHONY: eco1-picture eco1-src eco1-synth eco1-removed eco1-reset-xcheck eco1 eco1-gds eco1-views eco1-check-layout eco1-check-scan eco1-scan-shift eco1-check-model eco1-lef signoff-eco1 signoff-eco1-function
 
 eco1-src: $(ECO_DIR)/src.sum
 eco1-synth: $(ECO_DIR)/synth.v
@@ -36,7 +36,7 @@ $(ECO_DIR)/src.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) FORCE
 $(ECO_STAMPS)/synth.sum: $(ECO_DIR)/src.sum flow/synth.tcl flow/abc.script flow/config.tcl FORCE
 $(ECO_STAMPS)/cones.sum: flow/eco1_cones.py eco/eco1.mk $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v FORCE
 $(ECO_STAMPS)/route.sum: flow/eco1.tcl flow/config.tcl $(ECO_DIR)/cones.tcl $(FLOW_DIR)/final.odb FORCE
-$(ECO_STAMPS)/eco_hold.sum: flow/extract.tcl flow/eco_hold.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(ECO_DIR)/route.odb FORCE
+$(ECO_STAMPS)/eco_hold.sum: flow/extract.tcl flow/eco1_setup.tcl flow/eco_hold.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(ECO_DIR)/route.odb FORCE
 $(ECO_STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(ECO_DIR)/eco_hold.odb FORCE
 $(ECO_STAMPS)/gds.sum: flow/gds.py $(ECO_DIR)/final.def FORCE
 $(ECO_STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(ECO_DIR)/final.odb FORCE
@@ -62,11 +62,11 @@ $(ECO_DIR)/cones.tcl: $(ECO_STAMPS)/cones.sum
 $(ECO_DIR)/route.odb: $(ECO_STAMPS)/route.sum
 	$(ECO_OPENROAD) flow/eco1.tcl > $(ECO_LOGS)/eco1.log 2>&1 || { tail -20 $(ECO_LOGS)/eco1.log; exit 1; }
 
-# Hold buffers on the extracted routes, with the release's own stage. The release's setup
-# ECO is not repeated, since the database already carries its flavour swaps.
+# flavour swaps on the new logic for setup, then hold buffers on the extracted routes with
+# the release's own stage
 $(ECO_DIR)/eco_hold.odb: $(ECO_STAMPS)/eco_hold.sum
 	$(ECO_OPENROAD) flow/extract.tcl > $(ECO_LOGS)/extract.log 2>&1 || { tail -20 $(ECO_LOGS)/extract.log; exit 1; }
-	cp $(ECO_DIR)/route.odb $(ECO_DIR)/eco.odb
+	$(ECO_OPENROAD) flow/eco1_setup.tcl > $(ECO_LOGS)/eco1_setup.log 2>&1 || { tail -20 $(ECO_LOGS)/eco1_setup.log; exit 1; }
 	$(ECO_OPENROAD) flow/eco_hold.tcl > $(ECO_LOGS)/eco_hold.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_hold.log; exit 1; }
 
 $(ECO_DIR)/final.odb $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(ECO_DIR)/final.sdc &: $(ECO_STAMPS)/final.sum
@@ -138,8 +138,19 @@ eco1-lef: $(VIEWS)/sealskin_ofe.lef $(ECO_VIEWS)/sealskin_ofe.lef
 # sign-off of revision 1.1 and its own checks
 signoff-eco1: $(ECO_DIR)/final.gds eco1-views
 	signoff run signoff/sealskin_ofe_eco1.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/eco1; status=$$?; \
-	  $(MAKE) -k --no-print-directory eco1-check-layout eco1-check-scan eco1-scan-shift eco1-reset-xcheck eco1-check-model eco1-lef || status=1; exit $$status
+	  $(MAKE) -k --no-print-directory eco1-removed eco1-check-layout eco1-check-scan eco1-scan-shift eco1-reset-xcheck eco1-check-model eco1-lef || status=1; exit $$status
 
 # CI: revision 1.1's function on the patched sources
 signoff-eco1-function: $(ECO_DIR)/src.sum
-	signoff run signoff/sealskin_ofe_eco1.toml --only lock,design,bench,goals,mutants,coverage -j $(THREADS) --out build/signoff/eco1_function
+	signoff run signoff/sealskin_ofe_eco1.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out build/signoff/eco1_function
+
+# the frozen table's exceptions are the gates that the ECO stage removed, no more and no fewer
+eco1-removed: $(ECO_DIR)/route.odb
+	python3 -c 'import sys, tomllib; listed = set(tomllib.load(open("signoff/sealskin_ofe_eco1.toml", "rb"))["frozen"]["except"]); \
+	  removed = set(open("$(ECO_DIR)/reports/eco1_removed.txt").read().split()); \
+	  print("ok eco1-removed: %d gates" % len(removed)) if listed == removed else sys.exit("FAIL eco1-removed: only listed %s, only removed %s" % (sorted(listed - removed)[:5], sorted(removed - listed)[:5]))'
+
+# layout picture of revision 1.1 with the ECO's cells highlighted
+eco1-picture: $(ECO_DIR)/final.odb
+	$(ECO_OPENROAD) scripts/eco1_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
+	python3 scripts/eco1_picture.py $(ECO_DIR)/reports/eco1_boxes.txt runs/eco1_layout.png

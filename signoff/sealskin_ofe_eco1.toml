@@ -104,3 +104,45 @@ from = ["u_regs.cfg_width[*]_reg", "u_regs.cfg_height[*]_reg", "u_regs.cfg_flow_
 to = ["u_sequencer.width[*]_reg", "u_sequencer.height[*]_reg", "u_sequencer.pass_flow_reg", "u_sequencer.lambda[*]_reg", "u_sequencer.build_shift[*]_reg"]
 reason = "the held configuration is stable from START until the acknowledge, and the core copies it only after the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_gather.clamp_count[*]_reg"]
+to = ["u_regs.clamped[*]_reg"]
+reason = "the clamp count is loaded only on the edge that sets DONE, two hclk cycles after the core's synchronized idle, and the core starts no pass and a core reset leaves the count as it is until the next START"
+
+# the release's routed database, kept but for the copied cones
+# The except list is the ECO stage's own list of release gates left without a load
+# (reports/eco1_removed.txt of the stage), and make eco1-removed compares the two.
+[frozen]
+start = "build/flow/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = [
+  "_054959_", "_089546_", "_089560_", "_089566_", "_089567_", "_089569_", "_089570_", "_089572_",
+  "_089573_", "_089574_", "_089575_", "_089576_", "_089577_", "_089578_", "_089579_", "_089580_",
+  "_089581_", "_089582_", "_089583_", "_089584_", "_089585_", "_089588_", "_089593_", "_089594_",
+  "_089595_", "_089596_", "_089597_", "_089598_", "_089599_", "_089600_", "_089601_", "_089603_",
+  "_089604_", "_089605_", "_089606_", "_089607_", "_089608_", "_089609_", "_089610_", "_089611_",
+  "_089658_", "_089659_", "_089660_", "_089661_", "_089662_", "_089663_", "_089664_", "_089665_",
+  "_089666_", "_089668_", "_089669_", "_089670_", "_089671_", "_089672_", "_089673_", "_089674_",
+  "_089675_", "_089676_", "_089677_", "_089678_", "_089679_", "_089680_", "_089681_", "_089682_",
+  "_089683_", "_089684_", "_089925_", "_089926_", "_089927_", "_089928_", "_089929_", "_089930_",
+  "_089931_", "_089948_",
+]
+reason = "the listed gates fed only the release's read-data cone and were left without a load when the new cone took the port buffers"
+
+# revision 1.1 targets that sign-off measures
+[[goal]]
+figure = "cells_added"
+max = 600
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "clock_slew_ps"
+max = 60.0
