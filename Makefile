@@ -212,7 +212,7 @@ signoff-function: $(FLOW_DIR)/scan.odb
 signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/sealskin_ofe.toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-check ci-flow signoff-function signoff-early reset-xcheck signoff-eco1-function
+ci: model-check eco1-model-check ci-flow signoff-function signoff-early reset-xcheck signoff-eco1-function
 
 # four-state reset check of the synthesized netlist
 reset-xcheck: $(FLOW_DIR)/synth.v

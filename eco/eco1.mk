@@ -13,7 +13,7 @@ ECO_OPENROAD = $(ECO_RUN) $(OPENROAD_RUN)
 ECO_REGISTERS := u_gather.clamp_count*,u_regs.clamped*
 ECO_OUTPUTS := ahb_hrdata*
 
-.PHONY: eco1-picture eco1-src eco1-synth eco1-removed eco1-reset-xcheck eco1 eco1-gds eco1-views eco1-check-layout eco1-check-scan eco1-scan-shift eco1-check-model eco1-lef signoff-eco1 signoff-eco1-function
+.PHONY: eco1-picture eco1-model-check eco1-src eco1-synth eco1-removed eco1-reset-xcheck eco1 eco1-gds eco1-views eco1-check-layout eco1-check-scan eco1-scan-shift eco1-check-model eco1-lef signoff-eco1 signoff-eco1-function
 
 eco1-src: $(ECO_DIR)/src.sum
 eco1-synth: $(ECO_DIR)/synth.v
@@ -32,8 +32,11 @@ $(ECO_DIR)/src.sum: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.py) FORCE
 	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done && \
 	  mv $@.new $@ && echo "eco1 sources patched"; fi
 
-# stage inputs, hashed by content as for the release stages
-$(ECO_STAMPS)/synth.sum: $(ECO_DIR)/src.sum flow/synth.tcl flow/abc.script flow/config.tcl FORCE
+$(ECO_DESIGN_FILES): $(ECO_DIR)/src.sum ;
+
+# stage inputs, hashed by content as for the release stages, so that a change to the bench
+# or the model alone leaves the layout as it is
+$(ECO_STAMPS)/synth.sum: $(ECO_DESIGN_FILES) flow/synth.tcl flow/abc.script flow/config.tcl FORCE
 $(ECO_STAMPS)/cones.sum: flow/eco1_cones.py eco/eco1.mk $(FLOW_DIR)/synth.v $(ECO_DIR)/synth.v FORCE
 $(ECO_STAMPS)/route.sum: flow/eco1.tcl flow/config.tcl $(ECO_DIR)/cones.tcl $(FLOW_DIR)/final.odb FORCE
 $(ECO_STAMPS)/eco_hold.sum: flow/extract.tcl flow/eco1_setup.tcl flow/eco_hold.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(ECO_DIR)/route.odb FORCE
@@ -154,3 +157,10 @@ eco1-removed: $(ECO_DIR)/route.odb
 eco1-picture: $(ECO_DIR)/final.odb
 	$(ECO_OPENROAD) scripts/eco1_picture.tcl > $(ECO_LOGS)/picture.log 2>&1 || { tail -20 $(ECO_LOGS)/picture.log; exit 1; }
 	python3 scripts/eco1_picture.py $(ECO_DIR)/reports/eco1_boxes.txt runs/eco1_layout.png
+
+# model and cases: unit tests of the patched model, and the committed cases against its generator
+eco1-model-check: $(ECO_DIR)/src.sum
+	python3 $(ECO_SRC)/model/test_model.py
+	rm -rf $(ECO_DIR)/cases
+	python3 $(ECO_SRC)/model/gen_cases.py $(ECO_DIR)/cases > /dev/null
+	diff -r tests/cases $(ECO_DIR)/cases

@@ -146,3 +146,16 @@ min = 0.010
 [[goal]]
 figure = "clock_slew_ps"
 max = 60.0
+
+# planted faults of revision 1.1
+[[fault]]
+patch = "tests/faults/eco1_clamp_x_only.patch"
+fails = "bench:run/test=clamped,seed=11"
+
+[[fault]]
+patch = "tests/faults/eco1_clamped_live.patch"
+fails = "bench:run/test=clamped,seed=11"
+
+[[fault]]
+patch = "tests/faults/eco1_count_core_reset.patch"
+fails = "bench:run/test=clamped,seed=11"
