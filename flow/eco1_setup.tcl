@@ -48,17 +48,20 @@ proc vt_twin {master flavour} {
 
 set swaps 0
 foreach flavour {L SL} {
-  set cells {}
+  # every pin is read before the first slack query, which frees the paths
+  set pins {}
   foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 2000 -endpoint_path_count 1] {
-    foreach pin [[$path_end path] pins] {
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_new_cell $inst]} {
-        dict set cells $inst [get_property $pin slack_min]
-      }
+    lappend pins {*}[[$path_end path] pins]
+  }
+  set cells {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_new_cell $inst]} {
+      dict set cells $inst [get_property $pin slack_min]
     }
   }
   dict for {inst hold_slack} $cells {
