@@ -5,8 +5,9 @@ The plan was reviewed against the specification by readers who had no part
 in it. They worked concrete cases through the plan and reported only faults
 that they could show. Each row below gives the failing case, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to
-DR-10 come from the first review and rows DR-11 to DR-16 from a second
-reading of the plan.
+DR-10 come from the first review, rows DR-11 to DR-16 from a second
+reading of the plan, and rows DR-17 to DR-20 from the review of revision 1.1
+(the clamp count, added by functional ECO on release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +158,48 @@ reading of the plan.
      - The held copy and its clock gate do not see the register reset. The
        request rises from one flop a cycle after the copy is loaded.
      - ahb_hresetn-alone bench run in mid-handshake
+   * - DR-17
+     - serious
+     - The clamp count was also cleared by the core reset. A ``rst_n`` whose
+       synchronized reset acted in the hclk cycles between the core's idle
+       and the register file's pass end cleared it while the reset flag had
+       not yet crossed, so DONE was set with CLAMPED at 0, or with old and
+       zero bits mixed if the clear met the capture.
+     - The count is cleared only by a pass's start. The register file loads
+       it on the edge that sets DONE and loads 0 on the edge that sets
+       ABORTED.
+     - ECO bench run ``clamped``, ``rst_n`` at 0 to 12 clk cycles after the
+       last result (DONE with the whole count or ABORTED with 0); planted
+       fault ``eco1_count_core_reset``
+   * - DR-18
+     - serious
+     - Replacing the whole fan-in cone of ``ahb_hrdata`` removed the port
+       buffers that placement had added, and logic shared with the write side
+       (the address decode, ``busy | pass_open``) that also drives
+       ``start_accept``, the write enables and two clock gates, which were
+       left undriven.
+     - The new cones drive the existing output port buffers, and only release
+       gates left without a load are removed (74 in the ECO, listed in the
+       frozen table).
+     - ECO sign-off ``electrical``, ``structure`` and ``equiv`` on the ECO
+       database; ``make eco1-removed``
+   * - DR-19
+     - serious
+     - The 24 clk and 24 hclk flops sat behind one gate each with no placement
+       rule, where the release splits every gate into ICGx5 clones of at most
+       16 registers within 40 um to hold the 60 ps clock pin slew, and 24 late
+       hclk registers could move the hclk mean past its +10 ps limit.
+     - New gates follow the clone rule (two clones each) and join the leaf
+       net of the nearest release gate of their own tree.
+     - ECO sign-off ``clocks`` and ``electrical`` and the ``clock_slew_ps``
+       goal; ``scripts/check_layout.tcl`` on the ECO database (hclk mean)
+   * - DR-20
+     - serious
+     - The ECO placed, rerouted and signed off with no hold repair, while new
+       scan links (QN to SI over a short wire) are the kind that read below
+       zero before repair, and the paths from the count to CLAMPED are
+       hold-timed in shift mode.
+     - Hold is repaired on the ECO's routed database by the release's hold
+       stage before fill, and its buffers count within the 600 cells.
+     - ECO sign-off ``slack`` with the ``hold_slack_ns`` goal of 10 ps and the
+       ``cells_added`` goal of 600

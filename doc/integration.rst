@@ -40,6 +40,18 @@ counted twice. ``make check-model`` times a one-instance top built from the
 models and compares each port group with the block's own timing
 (``runs/model_readback.rst``).
 
+Revision 1.1 is handed off from the ECO's database in ``build/eco1``, built
+by ``make eco1-gds eco1-views`` with the same file names under
+``build/eco1/views``. Its abstract equals release 1.0's apart from the
+comment lines (``make eco1-lef``), so the SoC floorplan and pin connection do
+not change. Its netlist, timing models, SPEF, SDC and scan description are
+new. The scan chains are 599 to 625 flops long in run R23, and the chains
+that took the new flops change their length and, with it, whether they
+deliver ``scan_out`` inverted, which the scan description gives per chain.
+In R23 the timing models agree with the flat block within 4.2 ps per port
+group, and the hclk insertion delay has a mean 8.0 ps after the clk mean
+(5.4 ps in release 1.0).
+
 Placement in the SoC
 --------------------
 

@@ -161,7 +161,8 @@ relative sample was clamped, in x, in y or in both. A beat is clamped when
 Such a pixel sampled frame 2 at the edge of the window's reach, and its solved
 flow is limited there. The count tells the driver how many pixels need
 another pyramid level or iteration. It is read from the CLAMPED register
-(interface document, Registers).
+(interface document, Registers). The reference model of revision 1.1
+computes the count of each pass from its frame-1 beats.
 
 Equation build
 --------------

@@ -220,6 +220,26 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r20_r21.rst`
+   * - R22
+     - 6048fb9
+     - revision 1.1 ECO on R21's database: cones copied, placed, routed, hold repaired, layout sign-off groups
+     - -41.9 (sign-off, the count's carry chain)
+     - -0.070
+     - both modes met, +10.25 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 458 cells added, 74 removed
+     - `r22_r23_eco1.rst`
+   * - R23
+     - 8bfb6af
+     - revision 1.1 ECO with flavour swaps on the new logic, ``make signoff-eco1 SIGNOFF_ARGS=--release``
+     - +43.3 (sign-off, extracted)
+     - 0
+     - both modes met, +10.25 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 51.0% of the core with macros; 458 cells added
+     - `r22_r23_eco1.rst`
    * - R21
      - 742abc0
      - release: resize and clock tree stages mirroring in a process of their own; every stage from a clean clone and an empty build folder, ``signoff run --release``
@@ -230,13 +250,37 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r20_r21.rst`
+   * - R22
+     - 6048fb9
+     - revision 1.1 ECO on R21's database: cones copied, placed, routed, hold repaired, layout sign-off groups
+     - -41.9 (sign-off, the count's carry chain)
+     - -0.070
+     - both modes met, +10.25 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 458 cells added, 74 removed
+     - `r22_r23_eco1.rst`
+   * - R23
+     - 8bfb6af
+     - revision 1.1 ECO with flavour swaps on the new logic, ``make signoff-eco1 SIGNOFF_ARGS=--release``
+     - +43.3 (sign-off, extracted)
+     - 0
+     - both modes met, +10.25 ps worst
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 51.0% of the core with macros; 458 cells added
+     - `r22_r23_eco1.rst`
 
+
+``eco1_layout.png`` shows R23's cells with the ECO's own cells in red
+(``make eco1-picture``): the copied cones and the clock gate clones, 451 cells.
 
 ``runs/signoff.csv`` holds the figures of R21 as written by
 ``signoff run signoff/sealskin_ofe.toml --record`` on R21's database (a run
 of its own after the release sign-off, 29 passed, 15 min 25 s); sign-off's
 ``record`` check compares later runs with it. R20 and R21 passed that
-comparison against R19's figures (18 of 18 items).
+comparison against R19's figures (18 of 18 items). Its ``sealskin_ofe_eco1``
+row holds R23's figures, written the same way on R23's database.
 
 ``placement_repeat.rst`` records why two placements of one database
 differed and how the stage was made to repeat, ``r20_r21.rst`` the same

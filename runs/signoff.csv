@@ -15,3 +15,19 @@ sealskin_ofe,setup_slack_ns,0.043334
 sealskin_ofe,synth_cells,60720
 sealskin_ofe,timed_endpoints,52567
 sealskin_ofe,wire_length_um,365114
+sealskin_ofe_eco1,bench_pixels_per_kcycle,1000
+sealskin_ofe_eco1,bench_stripe_overhead_cycles,496
+sealskin_ofe_eco1,cell_area_um2,10229.8
+sealskin_ofe_eco1,core_area_um2,30848.9
+sealskin_ofe_eco1,die_area_um2,32481.9
+sealskin_ofe_eco1,excepted_endpoints,184
+sealskin_ofe_eco1,exceptions,9
+sealskin_ofe_eco1,hd_flow_pass_cycles,2.26624e+06
+sealskin_ofe_eco1,hold_slack_ns,0.010251
+sealskin_ofe_eco1,max_delays_ns,0.889
+sealskin_ofe_eco1,period_ns,0.889
+sealskin_ofe_eco1,power_mw,103.214
+sealskin_ofe_eco1,setup_slack_ns,0.043334
+sealskin_ofe_eco1,synth_cells,60642
+sealskin_ofe_eco1,timed_endpoints,52819
+sealskin_ofe_eco1,wire_length_um,367590

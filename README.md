@@ -49,6 +49,54 @@ in [runs/](runs/README.rst).
 | timing models | the hand-off Liberty views time the block as it is | within 5 ps of the flat block per port group at SS, TT and FF (`scripts/check_model.tcl`, worst +4.6 ps) | R21 |
 | sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` under `--release` in both modes at every corner, planted faults (7 of 7) and goals (4 of 4) included, with the project's own checks passing | R21 |
 
+## Revision 1.1
+
+Revision 1.1 adds the read-only register `CLAMPED` (0x01C), the number of
+frame-1 beats of the last pass whose relative sample was clamped, and `ID`
+reads 0x4F46_4532. It is a functional ECO on the routed database of release
+1.0, which stays as it is with its own sign-off. The RTL, model and bench
+changes are patches in `eco/` that make applies to copies, so the frozen
+sources still rebuild 1.0. `flow/eco1_cones.py` takes the fan-in cones of the
+48 new registers and of `ahb_hrdata` from the resynthesized netlist, and
+`flow/eco1.tcl` copies them into 1.0's final database: the new cones drive
+the existing port buffers, release gates left without a load are removed,
+new cells go to the free sites nearest their neighbours with every release
+cell locked, the two new clock gates are split into ICGx5 clones that join
+the nearest leaf of their own tree, and the new flops enter the nearest
+chains ahead of a flop of their own clock. The touched nets are routed
+incrementally, the new logic gets flavour swaps for setup
+(`flow/eco1_setup.tcl`), and the release's hold, fill and view stages finish
+the database. Its sign-off configuration is `signoff/sealskin_ofe_eco1.toml`,
+with the same locked limits, a `[frozen]` table on 1.0's database and the
+revision's own goals.
+
+Figures from run R23, the ECO stages of `eco/eco1.mk` run on R21's release
+database and signed off with `--release`
+([runs/r22_r23_eco1.rst](runs/r22_r23_eco1.rst)):
+
+| target | specification | measured | run |
+|---|---|---|---|
+| cells added | at most 600, hold buffers included | 458 (449 copied, 2 clock gate clones, 7 hold buffers); 74 release gates removed, no release cell moved or resized (sign-off `frozen`, `cells_added` goal) | R23 |
+| frozen | ports, pins, pin order, outline and placement of every unchanged cell kept | sign-off `frozen` passes; the 74 removed gates are the table's exceptions, checked by `make eco1-removed` | R23 |
+| setup | not negative at any corner | +43.3 ps at SS (the release's paths); the count's carry chain +133.8 ps in the flow after swaps | R23 |
+| hold | 10 ps kept inside the block | +10.25 ps worst (shift, FF), `hold_slack_ns` goal | R23 |
+| clock tree | hclk mean 20 ps before to 10 ps after the clk mean, clock pin slew at most 60 ps | hclk mean +8.0 ps (was +5.4), clock pin slew 38.6 ps | R23 |
+| gather latency | 8 cycles | 8, RTL assertion in every bench run | R23 bench |
+| window read nets | under 120 um, measured again | 67.1 um worst | R23 |
+| scan | chains within 10%, new hclk flops ahead of the lockup latch | 599 to 625, shift simulation through all 16 chains passes | R23 |
+| abstract | 1.0's LEF apart from comments | equal (`make eco1-lef`) | R23 |
+| timing models | within 5 ps of the flat block | within 4.2 ps per port group | R23 |
+| every 1.0 target | as in the table above | all met: throughput 1,000, 1080p pass 2,266,240 cycles, IR 2.28%, power 103.2 mW, DRC and LVS pass | R23 |
+
+R23's release sign-off passed every check except `record`, which had no
+row for `sealskin_ofe_eco1` yet. A separate `signoff run
+signoff/sealskin_ofe_eco1.toml --record` on R23's database wrote that row and
+ended with `SIGNOFF PASS` (30 passed, 19 min 22 s).
+
+![revision 1.1, the ECO's cells in red](runs/eco1_layout.png)
+ A full `make signoff` from a clean clone, which rebuilds 1.0
+and then the ECO, is run R24 ([runs/README.rst](runs/README.rst)).
+
 ## Status
 
 Closed: the block is signed off and released as 1.0 (below). R21 rebuilt
@@ -64,7 +112,29 @@ have typical-only timing views and only the specification's power figures,
 so timing through them, power and IR drop are estimates. The weaknesses
 below are known and left as they are.
 
+Revision 1.1 is signed off on R21's release database: R23's release run
+failed only for want of the record row, and the recording run on the same
+database ended with `SIGNOFF PASS`. See Revision 1.1 above for the clean
+rebuild, R24.
+
 Known weaknesses:
+
+- revision 1.1's synthesis restructures units that the change does not touch
+  (the names that order the logic passes shift), so the ECO keeps 1.0's logic
+  for them and sign-off's `equiv` proves it against the new netlist; one bit
+  that synthesis had merged in 1.0 (`u_average.sum_g11_q[17]_reg`) is matched
+  as a merged register, not copied
+- the hclk register mean sits 8.0 ps after the clk mean with the 24 new hclk
+  registers, 2 ps inside the limit
+- the bench sees a `CLAMPED` read in the first hclk cycle after DONE only
+  when a poll happens to fall there (3 passes in the clamped run), since one
+  register is read per cycle; the run fails if it never happens
+- the counts of the 1.0 cases are 0 except `flow_reach` (593) and
+  `flow_sat` (105), so the framing and reset runs check `CLAMPED` only at 0;
+  the clamped run covers the resets with non-zero counts, and no run reaches
+  the counter's upper bits
+- CI judges the ECO's function groups but not its goals, which need the
+  ECO's routed database
 
 - one surviving control mutant (an advance held on after the last entry of
   an expansion pass) changes only clock-gate activity and no port. A
@@ -151,7 +221,8 @@ change. Coverage (99.6% of lines, 99.5% of branches) runs in CI.
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits |
-| `runs/` | the table of runs, run records and the layout picture |
+| `runs/` | the table of runs, run records and the layout pictures |
+| `eco/` | revision 1.1: patches to the RTL, model and bench, the ECO's design file and make rules |
 
 ## Tools
 
@@ -175,9 +246,17 @@ lock,design,bench,goals,mutants,coverage,placement` with the layout checks
 pointed at the scan-stitched database, `signoff run --early` on the placed
 database,
 `scripts/check_floorplan.tcl`, the chain check `scripts/check_scan.tcl` and
-the four-state reset check `scripts/reset_xcheck.sh`. A run from a clean
-clone of commit 43e991f with an empty HOME took 10 min 12 s on 8 threads and
-passed.
+the four-state reset check `scripts/reset_xcheck.sh`. For revision 1.1 it
+also runs the patched model's unit tests with a check of every committed
+case against the patched generator (`make eco1-model-check`), and `signoff
+run signoff/sealskin_ofe_eco1.toml --only lock,design,bench,mutants,coverage`
+on the patched sources. The ECO's goals are left out of that run: besides
+the throughput goals they bound figures of the ECO's routed database
+(cells added, setup, hold, clock slew), which only `make signoff` builds, and
+sign-off fails a goal whose figure the run did not measure. The throughput
+goals of the same bench are judged in CI by 1.0's function run. A run from a
+clean clone of commit 43e991f with an empty HOME took 10 min 12 s on 8
+threads and passed; the CI time with the ECO's run is given under Status.
 
 The specification's goals are judged in two places. The throughput goals
 (`bench_pixels_per_kcycle` and `hd_flow_pass_cycles`) come from the
@@ -208,7 +287,15 @@ hazard of the review table, and requires the testbench to fail on each.
 Each of the project's own checks was run once on an input with known faults
 and failed on it; [runs/own_check_faults.rst](runs/own_check_faults.rst)
 lists the inputs, the lines printed and what was not tried.
-A full run takes about an hour and a half on 8 threads and needs about
+It then builds revision 1.1 on the release database (`eco/eco1.mk`: patched
+sources, synthesis, cones, `flow/eco1.tcl`, extraction, `flow/eco1_setup.tcl`,
+hold, fill, GDS and views into `build/eco1`), runs `signoff run
+signoff/sealskin_ofe_eco1.toml` into `build/signoff/eco1`, and the same own
+checks on the ECO's database, with `make eco1-removed` (the frozen table's
+exceptions against the gates the stage removed) and `make eco1-lef` (the
+abstract against 1.0's apart from comments). The ECO adds about 55 minutes
+at 8 threads.
+A full run takes about an hour and a half on 8 threads for 1.0 and needs about
 26 GB for detailed routing. Stages rerun only when the content of their
 inputs changes. `make picture` redraws `runs/layout.png`.
 
