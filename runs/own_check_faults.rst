@@ -203,3 +203,33 @@ written with the input driving cell left in (``runs/model_readback.rst``).
 Not tried on a bad input: the pin list's check that no pin lies on the
 north or east edge, and the scan description's chain count and its
 ``scan_en`` and clock checks.
+
+Revision 1.1
+------------
+
+The checks that came with the ECO were each run once on a bad input in
+the build of R23, and each input was put back afterwards.
+
+With ``"_054959_"`` taken out of the frozen table's exceptions,
+``make eco1-removed`` stopped::
+
+  FAIL eco1-removed: only listed [], only removed ['_054959_']
+
+With a pin ``extra_pin`` added to the ECO's abstract, ``make eco1-lef``
+stopped on the diff::
+
+  >   PIN extra_pin
+  > END extra_pin
+  make: *** [eco/eco1.mk:139: eco1-lef] Error 1
+
+With the expected count of ``tests/cases/eco1/clamp_x`` changed from
+0x28 to 0x29, ``make eco1-model-check`` stopped on the diff of the cases.
+
+With a register pattern that matches no new register,
+``flow/eco1_cones.py`` stopped::
+
+  eco1_cones: no new register matches ['u_gather.clamp_countX*']
+
+Not tried on a bad input: the cone script's other stops (a register of the
+release missing from the new netlist, a net with two drivers, an output
+without a driver) and the ECO stage's own errors in ``flow/eco1.tcl``.
