@@ -256,7 +256,9 @@ the throughput goals they bound figures of the ECO's routed database
 sign-off fails a goal whose figure the run did not measure. The throughput
 goals of the same bench are judged in CI by 1.0's function run. A run from a
 clean clone of commit 43e991f with an empty HOME took 10 min 12 s on 8
-threads and passed; the CI time with the ECO's run is given under Status.
+threads and passed. With the ECO's runs added, a run from a clean clone of
+commit b4aa7b4 with an empty HOME took 18 min 24 s on 8 threads and passed,
+while a full `make signoff` used another 8 threads of the 15-core machine.
 
 The specification's goals are judged in two places. The throughput goals
 (`bench_pixels_per_kcycle` and `hd_flow_pass_cycles`) come from the
