@@ -240,6 +240,16 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 51.0% of the core with macros; 458 cells added
      - `r22_r23_eco1.rst`
+   * - R24
+     - dbadf74
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone: 1.0 rebuilt and signed off, then the ECO built on it and signed off, 2 h 56 min
+     - +43.3 (both sign-offs)
+     - 0
+     - both modes met, +10.6 ps (1.0) and +10.25 ps (1.1)
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 458 cells added, 74 removed
+     - `r22_r23_eco1.rst`
    * - R21
      - 742abc0
      - release: resize and clock tree stages mirroring in a process of their own; every stage from a clean clone and an empty build folder, ``signoff run --release``
@@ -269,6 +279,16 @@ stay empty until the clock tree and routing exist.
      - none at global route
      - 0 router markers; sign-off drc and lvs pass
      - 51.0% of the core with macros; 458 cells added
+     - `r22_r23_eco1.rst`
+   * - R24
+     - dbadf74
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone: 1.0 rebuilt and signed off, then the ECO built on it and signed off, 2 h 56 min
+     - +43.3 (both sign-offs)
+     - 0
+     - both modes met, +10.6 ps (1.0) and +10.25 ps (1.1)
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 458 cells added, 74 removed
      - `r22_r23_eco1.rst`
 
 

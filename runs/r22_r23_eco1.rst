@@ -91,3 +91,29 @@ Not done here: the 1.0 stages were not rebuilt for R22 and R23, and the hold
 stage's known difference in its incremental route means that a rebuild of
 1.0 can give a release database whose hold buffers lie on other tracks;
 the ECO then runs on that database.
+
+R24: make signoff from a clean clone
+------------------------------------
+
+R24 ran ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` in a clean clone
+of commit dbadf74 with an empty build folder; commit b4aa7b4, which adds
+only documents and the ECO's row of ``runs/signoff.csv``, was pulled into
+the clone before its ECO sign-off began. Its 1.0 part ended with ``SIGNOFF
+PASS`` (30 passed, faults 7 of 7, goals 4 of 4, record 18 of 18) and every own
+check passing, with R21's figures: setup +43.3 ps, hold +10.64 ps, 70,101
+cells, 103.3 mW, IR drop 2.28%. Its databases equal R21's byte for byte
+through ``eco.odb`` and part at ``eco_hold.odb``, the known difference of
+the hold stage's incremental route. The ECO stages then ran on R24's own
+release database and gave the same counts as R23::
+
+  eco1: 451 cells added, 74 release gates left without a load removed
+  eco1_setup: 33 new cells moved to a faster flavour
+  eco_hold: 7 buffers inserted
+
+The ECO's release sign-off ended with ``SIGNOFF PASS sealskin_ofe_eco1: 31
+passed`` (faults 3 of 3, goals 8 of 8, record 18 of 18 against R23's row),
+and every own check on both databases passed. The whole invocation took
+2 h 56 min 22 s and peaked at 26.0 GB. R24's ECO figures equal R23's: 458
+cells added, 74 removed, none moved or resized, setup +43.3 ps, hold
++10.25 ps, clock pin slew 38.6 ps, hclk mean +8.0 ps, window read nets
+67.1 um, chains 599 to 625, power 103.2 mW, IR drop 2.28%.

@@ -94,8 +94,13 @@ signoff/sealskin_ofe_eco1.toml --record` on R23's database wrote that row and
 ended with `SIGNOFF PASS` (30 passed, 19 min 22 s).
 
 ![revision 1.1, the ECO's cells in red](runs/eco1_layout.png)
- A full `make signoff` from a clean clone, which rebuilds 1.0
-and then the ECO, is run R24 ([runs/README.rst](runs/README.rst)).
+ Run R24 is `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean
+clone of commit dbadf74 with an empty build folder (b4aa7b4, documents and
+the record row only, pulled in before the ECO's sign-off). In one invocation
+of 2 h 56 min it rebuilt 1.0 (`SIGNOFF PASS`, R21's figures), built the ECO
+on that database and signed it off with `SIGNOFF PASS` (31 passed, faults 3
+of 3, goals 8 of 8, record 18 of 18), with every own check passing on both
+databases and R23's ECO figures.
 
 ## Status
 
@@ -112,10 +117,9 @@ have typical-only timing views and only the specification's power figures,
 so timing through them, power and IR drop are estimates. The weaknesses
 below are known and left as they are.
 
-Revision 1.1 is signed off on R21's release database: R23's release run
-failed only for want of the record row, and the recording run on the same
-database ended with `SIGNOFF PASS`. See Revision 1.1 above for the clean
-rebuild, R24.
+Revision 1.1 is signed off: R24 rebuilt 1.0 and the ECO from a clean clone
+in one `make signoff` and both sign-offs ended with `SIGNOFF PASS` under
+`--release`, with every own check passing.
 
 Known weaknesses:
 
