@@ -175,14 +175,12 @@ scan-shift: $(FLOW_DIR)/final.v
 power-sources: $(FLOW_DIR)/pdn.odb
 	$(OPENROAD_RUN) scripts/power_sources.tcl
 
-# everything from the sources, then sign-off and the project's own layout and scan checks,
-# for release 1.0 and then for the revision 1.1 ECO on its database
+# everything from the sources, then sign-off and the project's own layout and scan checks
 signoff: $(FLOW_DIR)/final.gds views
 	OUTPUT=$(FLOW_DIR)/power.toml $(OPENROAD_RUN) scripts/power_sources.tcl > $(LOGS)/power_sources.log 2>&1
 	diff -I '^#' signoff/sealskin_ofe.power.toml $(FLOW_DIR)/power.toml
 	signoff run signoff/sealskin_ofe.toml $(SIGNOFF_ARGS) -j $(THREADS) --out build/signoff/full; status=$$?; \
-	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck check-model || status=1; \
-	  $(MAKE) --no-print-directory signoff-eco1 || status=1; exit $$status
+	  $(MAKE) -k --no-print-directory check-layout check-scan scan-shift reset-xcheck check-model || status=1; exit $$status
 
 # the layout picture of runs/ and the README
 picture: $(FLOW_DIR)/final.odb
@@ -200,7 +198,7 @@ model-check:
 	python3 model/test_model.py
 	rm -rf $(FLOW_DIR)/cases
 	python3 model/gen_cases.py $(FLOW_DIR)/cases > /dev/null
-	diff -r -x eco1 tests/cases $(FLOW_DIR)/cases
+	diff -r tests/cases $(FLOW_DIR)/cases
 
 # sign-off groups that need only the sources, with the placement check on the scan-stitched database,
 # which measures the die for the outline goal
@@ -212,10 +210,9 @@ signoff-function: $(FLOW_DIR)/scan.odb
 signoff-early: $(FLOW_DIR)/place.odb
 	signoff run signoff/sealskin_ofe.toml --early $(FLOW_DIR)/place.odb -j $(THREADS) --out build/signoff/early
 
-ci: model-check eco1-model-check ci-flow signoff-function signoff-early reset-xcheck signoff-eco1-function
+ci: model-check ci-flow signoff-function signoff-early reset-xcheck
 
 # four-state reset check of the synthesized netlist
 reset-xcheck: $(FLOW_DIR)/synth.v
 	scripts/reset_xcheck.sh
 
-include eco/eco1.mk

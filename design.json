@@ -69,7 +69,8 @@
       "+test=ahb_reset +seed=8",
       "+test=registers +seed=9",
       "+test=control +seed=10",
-      "+test=workload"
+      "+test=workload",
+      "+test=clamped +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,6 +99,11 @@ def relative_sample(dx, dy, ox, oy):
     return ex, ey
 
 
+def sample_clamped(dx, dy, ox, oy):
+    ex, ey = relative_sample(dx, dy, ox, oy)
+    return (ex, ey) != (dx - 64 * ox, dy - 64 * oy)
+
+
 def gather(window, x, y, dx, dy, ox, oy):
     ex, ey = relative_sample(dx, dy, ox, oy)
     u = x + WINDOW_MARGIN + (ex >> 6)
@@ -358,6 +363,15 @@ def run_flow(cur, ref, width, height, shift, lam, taps=None, probe=None):
         result = flow_stripe(pixels, window, height, shift, lam, taps, probe)
         out += with_last([pack_result_flow(dx, dy) for row in result for dx, dy in row])
     return out
+
+
+# clamp count of a pass
+
+# every frame-1 beat counts, so a halo beat counts once in each stripe that carries it
+def clamp_count(cur, flow):
+    if not flow:
+        return 0
+    return sum(1 for _, word in cur if sample_clamped(*unpack_frame1_flow(word)[1:]))
 
 
 def expansion_image(luma, width, height):

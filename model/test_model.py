@@ -115,6 +115,76 @@ def test_beat_packing_round_trip():
         assert ofe.unpack_frame1_flow(word) == (c1, dx, dy, ox, oy)
 
 
+def flow_beat(dx, dy, ox=0, oy=0):
+    return (0, ofe.pack_frame1_flow((0,) * 5, dx, dy, ox, oy))
+
+
+def test_clamp_edges_of_the_reach():
+    for ox, oy in ((0, 0), (3, -2), (-512, 511)):
+        for relative in (-384, 0, 383):
+            assert not ofe.sample_clamped(64 * ox + relative, 64 * oy, ox, oy)
+            assert not ofe.sample_clamped(64 * ox, 64 * oy + relative, ox, oy)
+        for relative in (-385, 384):
+            assert ofe.sample_clamped(64 * ox + relative, 64 * oy, ox, oy)
+            assert ofe.sample_clamped(64 * ox, 64 * oy + relative, ox, oy)
+
+
+def test_clamp_at_full_scale():
+    assert ofe.sample_clamped(32767, 0, -512, 0)
+    assert ofe.sample_clamped(-32768, 0, 511, 0)
+    assert ofe.sample_clamped(0, 32767, 0, -512)
+    assert ofe.sample_clamped(0, -32768, 0, 511)
+    assert not ofe.sample_clamped(-32768 + 383, 32767 - 384, -512, 511)
+
+
+def test_clamp_matches_reach():
+    rng = random.Random(5)
+    for _ in range(20000):
+        dx, dy = rng.randint(-32768, 32767), rng.randint(-32768, 32767)
+        ox, oy = rng.randint(-512, 511), rng.randint(-512, 511)
+        if rng.randrange(2):
+            dx = ofe.saturate(64 * ox + rng.randint(-400, 400), 16)
+            dy = ofe.saturate(64 * oy + rng.randint(-400, 400), 16)
+        inside = (-384 <= dx - 64 * ox <= 383) and (-384 <= dy - 64 * oy <= 383)
+        assert ofe.sample_clamped(dx, dy, ox, oy) == (not inside), (dx, dy, ox, oy)
+
+
+def test_clamp_count_by_beat():
+    assert ofe.clamp_count([flow_beat(0, 0), flow_beat(383, -384)], True) == 0
+    assert ofe.clamp_count([flow_beat(384, 0), flow_beat(-385, 0), flow_beat(0, 0)], True) == 2
+    assert ofe.clamp_count([flow_beat(0, 384), flow_beat(0, -385)], True) == 2
+    assert ofe.clamp_count([flow_beat(2000, -2000)], True) == 1
+    assert ofe.clamp_count([flow_beat(2000, -2000), flow_beat(2000, 0), flow_beat(0, -2000)], True) == 3
+
+
+def test_clamp_count_of_halo_beats():
+    width, height = 50, 2
+    coefficients = [[(0,) * 5] * width for _ in range(height)]
+    flow = [[(0, 0)] * width for _ in range(height)]
+    flow[1][47] = (500, 0)
+    flow[0][49] = (0, -500)
+    cur = ofe.frame1_flow_beats(coefficients, flow, [(0, 0), (0, 0)], width, height)
+    # pixel 47 is in stripe 0 and in the west halo of stripe 1; pixel 49 also fills the east halo of stripe 1
+    assert ofe.clamp_count(cur, True) == 2 + 4
+
+
+def test_clamp_count_follows_stripe_offsets():
+    width, height = 50, 1
+    coefficients = [[(0,) * 5] * width]
+    flow = [[(320, 0)] * width]
+    cur = ofe.frame1_flow_beats(coefficients, flow, [(0, 0), (-2, 0)], width, height)
+    assert ofe.clamp_count(cur, True) == 6
+
+
+def test_clamp_count_of_expansion_pass():
+    rng = random.Random(6)
+    cur = [(0, rng.getrandbits(128)) for _ in range(200)]
+    assert ofe.clamp_count(cur, True) > 0
+    assert ofe.clamp_count(cur, False) == 0
+    luma = [[rng.randrange(256) for _ in range(60)] for _ in range(3)]
+    assert ofe.clamp_count(ofe.frame1_expansion_beats(luma, 60, 3), False) == 0
+
+
 def main():
     tests = [(name, value) for name, value in globals().items()
              if name.startswith('test_') and callable(value)]

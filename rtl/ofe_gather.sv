@@ -35,7 +35,8 @@ module ofe_gather (
   output logic                    admit_stripe_last,
   input  logic [11:0]             rows_ready,
   input  logic                    fill_odd,
-  input  logic                    fill_write
+  input  logic                    fill_write,
+  output logic [23:0]             clamp_count
 );
 
   localparam int QUEUE_DEPTH = 10;
@@ -93,6 +94,8 @@ module ofe_gather (
   logic [3:0]         row_far;
   logic [3:0]         bank_row [4];
   logic [5:0]         bank_column [4];
+  logic               clamp_hit;
+  logic               count_clock;
 
   // g2
   logic [3:0]         g2_select;
@@ -316,6 +319,26 @@ module ofe_gather (
       ey = -10'sd384;
     end else begin
       ey = sample_y[9:0];
+    end
+  end
+
+  // clamp count
+  // The count is cleared only by a pass's start, never by rst, so the register file can
+  // still load a finished pass's count after a core reset, and its gate leaves rst out.
+  assign clamp_hit = (sample_x > 17'sd383) | (sample_x < -17'sd384) | (sample_y > 17'sd383) | (sample_y < -17'sd384);
+
+  ofe_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (pass_start | (valid[1] & clamp_hit)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (pass_start) begin
+      clamp_count <= '0;
+    end else begin
+      clamp_count <= clamp_count + 24'd1;
     end
   end
 

@@ -25,10 +25,11 @@ module ofe_regs (
   input  logic        core_ack,
   input  logic        core_reset_flag,
   input  logic        core_error_cur,
-  input  logic        core_error_ref
+  input  logic        core_error_ref,
+  input  logic [23:0] core_clamp_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F46_4531;
+  localparam logic [31:0] ID_VALUE = 32'h4F46_4532;
 
   localparam logic [9:0] ADDR_ID     = 10'h000;
   localparam logic [9:0] ADDR_CTRL   = 10'h001;
@@ -37,6 +38,7 @@ module ofe_regs (
   localparam logic [9:0] ADDR_SIZE   = 10'h004;
   localparam logic [9:0] ADDR_SHIFT  = 10'h005;
   localparam logic [9:0] ADDR_LAMBDA = 10'h006;
+  localparam logic [9:0] ADDR_CLAMPED = 10'h007;
 
   logic        data_valid;
   logic        data_write;
@@ -82,6 +84,8 @@ module ofe_regs (
   logic [5:1]  clear_bits;
   logic        config_clk;
   logic        held_clk;
+  logic        clamped_clk;
+  logic [23:0] clamped;
 
   assign ahb_hreadyout = 1'b1;
   assign ahb_hresp = 1'b0;
@@ -253,6 +257,27 @@ module ofe_regs (
     end
   end
 
+  // clamp count of the last pass
+  // The count in the clk domain has been still for the idle synchronizer's two cycles when a
+  // pass ends here, and no pass starts before the next START, so it is taken without a
+  // synchronizer. ABORTED and the register reset load zero.
+  ofe_clock_gate u_clamped_gate (
+    .clk         (hclk),
+    .enable      (pass_end | ~ahb_hresetn),
+    .test_enable (scan_en),
+    .gated_clk   (clamped_clk)
+  );
+
+  always_ff @(posedge clamped_clk) begin
+    if (!ahb_hresetn) begin
+      clamped <= 24'd0;
+    end else if (reset_flag_sync) begin
+      clamped <= 24'd0;
+    end else begin
+      clamped <= core_clamp_count;
+    end
+  end
+
   // read data
   always_comb begin
     ahb_hrdata = 32'd0;
@@ -264,6 +289,7 @@ module ofe_regs (
         ADDR_SIZE:   ahb_hrdata = {5'd0, height, 5'd0, width};
         ADDR_SHIFT:  ahb_hrdata = {27'd0, build_shift};
         ADDR_LAMBDA: ahb_hrdata = {8'd0, lambda};
+        ADDR_CLAMPED: ahb_hrdata = {8'd0, clamped};
         default:     ahb_hrdata = 32'd0;
       endcase
     end

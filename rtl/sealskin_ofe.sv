@@ -104,6 +104,7 @@ module sealskin_ofe #(
   logic [11:0] rows_ready;
   logic fill_odd;
   logic fill_write;
+  logic [23:0] clamp_count;
 
   logic build_valid;
   ofe_pkg::tag_t build_tag;
@@ -165,7 +166,8 @@ module sealskin_ofe #(
     .core_ack        (core_ack),
     .core_reset_flag (core_reset_flag),
     .core_error_cur  (core_error_cur),
-    .core_error_ref  (core_error_ref)
+    .core_error_ref  (core_error_ref),
+    .core_clamp_count (clamp_count)
   );
 
   // sequencer
@@ -295,7 +297,8 @@ module sealskin_ofe #(
     .admit_stripe_last (admit_stripe_last),
     .rows_ready        (rows_ready),
     .fill_odd          (fill_odd),
-    .fill_write        (fill_write)
+    .fill_write        (fill_write),
+    .clamp_count       (clamp_count)
   );
 
   ofe_window u_window (

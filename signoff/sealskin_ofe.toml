@@ -104,6 +104,12 @@ from = ["u_regs.cfg_width[*]_reg", "u_regs.cfg_height[*]_reg", "u_regs.cfg_flow_
 to = ["u_sequencer.width[*]_reg", "u_sequencer.height[*]_reg", "u_sequencer.pass_flow_reg", "u_sequencer.lambda[*]_reg", "u_sequencer.build_shift[*]_reg"]
 reason = "the held configuration is stable from START until the acknowledge, and the core copies it only after the synchronized request"
 
+[[crossing]]
+scheme = "qualified"
+from = ["u_gather.clamp_count[*]_reg"]
+to = ["u_regs.clamped[*]_reg"]
+reason = "the clamp count is loaded only on the edge that sets DONE, two hclk cycles after the core's synchronized idle, and the core starts no pass and a core reset leaves the count as it is until the next START"
+
 # planted faults, one per hazard of the design review
 [[fault]]
 patch = "tests/faults/gather_late.patch"
@@ -132,3 +138,15 @@ fails = "bench:run/test=ahb_reset,seed=8"
 [[fault]]
 patch = "tests/faults/gather_late_retimed.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/clamp_x_only.patch"
+fails = "bench:run/test=clamped,seed=11"
+
+[[fault]]
+patch = "tests/faults/clamped_live.patch"
+fails = "bench:run/test=clamped,seed=11"
+
+[[fault]]
+patch = "tests/faults/count_core_reset.patch"
+fails = "bench:run/test=clamped,seed=11"
