@@ -45,7 +45,7 @@ $(STAMPS)/cts.sum: flow/cts.tcl flow/cts_mirror.tcl flow/hold_margins.tcl flow/c
 $(STAMPS)/groute.sum: flow/groute.tcl flow/hold_margins.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/cts.odb FORCE
 $(STAMPS)/route.sum: flow/droute.tcl flow/config.tcl $(FLOW_DIR)/groute.odb FORCE
 $(STAMPS)/eco.sum: flow/eco.tcl flow/hold_margins.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/route.odb FORCE
-$(STAMPS)/eco_hold.sum: flow/eco_hold.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/eco.odb FORCE
+$(STAMPS)/eco_hold.sum: flow/eco_hold.tcl flow/hold_check.tcl flow/extract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc flow/flow_constraints.tcl $(FLOW_DIR)/eco.odb FORCE
 $(STAMPS)/final.sum: flow/final.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/eco_hold.odb FORCE
 $(STAMPS)/gds.sum: flow/gds.py $(FLOW_DIR)/final.def FORCE
 $(STAMPS)/views.sum: flow/views.tcl flow/abstract.tcl flow/config.tcl constraints/sealskin_ofe_func.sdc $(FLOW_DIR)/final.odb FORCE
@@ -97,9 +97,21 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || { tail -20 $(LOGS)/extract.log; exit 1; }
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
-# hold buffers on the routed design, with the wires of the nets they touch routed again
+# hold buffers on the routed design, with the wires of the nets they touch routed again, then
+# extracted and timed; a round under the check is followed by another, up to three
+HOLD_ROUNDS := 3
+
 $(FLOW_DIR)/eco_hold.odb: $(STAMPS)/eco_hold.sum
-	$(OPENROAD_RUN) flow/eco_hold.tcl > $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }
+	@rm -f $(LOGS)/eco_hold.log; \
+	for round in $$(seq $(HOLD_ROUNDS)); do \
+	  HOLD_ROUND=$$round $(OPENROAD_RUN) flow/eco_hold.tcl >> $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
+	  EXTRACT_STAGE=eco_hold $(OPENROAD_RUN) flow/extract.tcl >> $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
+	  HOLD_ROUND=$$round $(OPENROAD_RUN) flow/hold_check.tcl >> $(LOGS)/eco_hold.log 2>&1; status=$$?; \
+	  grep '^hold_check:' $(LOGS)/eco_hold.log | tail -1; \
+	  [ $$status -eq 0 ] && exit 0; \
+	  [ $$status -eq 3 ] || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
+	done; \
+	echo "hold under the check after $(HOLD_ROUNDS) rounds"; rm -f $@; exit 1
 
 # fill, then the database, DEF, netlists and SDC of the finished block, all from one session
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v $(FLOW_DIR)/final.sdc &: $(STAMPS)/final.sum

@@ -2,6 +2,16 @@ source flow/config.tcl
 source flow/flow_constraints.tcl
 set_thread_count $thread_count
 
+# the first round starts from the setup ECO, later rounds from the round before and its extraction
+set round 1
+if {[info exists ::env(HOLD_ROUND)]} {
+  set round $::env(HOLD_ROUND)
+}
+set start eco
+if {$round > 1} {
+  set start eco_hold
+}
+
 define_corners slow fast
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 foreach lib [concat [cell_libs SS {L R SL}] [macro_views lib]] {
@@ -10,25 +20,32 @@ foreach lib [concat [cell_libs SS {L R SL}] [macro_views lib]] {
 foreach lib [concat [cell_libs FF {L R SL}] [macro_views lib]] {
   read_liberty -corner fast $lib
 }
-read_db $flow_dir/eco.odb
+read_db $flow_dir/$start.odb
 set ::clock_tree_built 1
 read_flow_constraints
-read_spef $flow_dir/route.spef
+if {$start eq "eco"} {
+  read_spef $flow_dir/route.spef
+} else {
+  read_spef $flow_dir/eco_hold.spef
+}
 set block [ord::get_db_block]
 
 # hold buffers on the routed design
 # Flat timing of this block inside the SoC can read hold 4 to 6 ps worse than the block alone,
-# and R13 signed off with only 0.8 ps left at FF, so every endpoint is brought to 10 ps on the
-# extracted routes. The scan inputs' flow-only margin is not applied here, since this stage
-# measures against the constraints that sign-off uses.
-set hold_margin 10
+# and R13 signed off with only 0.8 ps left at FF, so 10 ps of hold is kept at every endpoint on
+# the extracted routes. Buffers go on endpoints under 12 ps, because routing a buffer's nets
+# moves the slack of its endpoint after it was measured (an endpoint buffered to 10.0 ps read
+# 9.16 ps at sign-off). hold_check.tcl times each round again after extraction. The scan
+# inputs' flow-only margin is not applied here, since this stage measures against the
+# constraints that sign-off uses.
+set hold_margin 12
 set setup_guard 60
 set hold_buffer BUFx2_ASAP7_75t_R
 set buffer_limit 600
 
-set report $report_dir/eco_hold_timing.rpt
+set report $report_dir/eco_hold_timing_$round.rpt
 sta::redirect_file_begin $report
-puts "corners slow (SS) and fast (FF), scan_en free, extracted parasitics before the hold buffers"
+puts "round $round: corners slow (SS) and fast (FF), scan_en free, extracted parasitics before the hold buffers"
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1
 sta::redirect_file_end
@@ -54,9 +71,12 @@ foreach pin [lsort -unique $pins] {
   }
   dict set targets $name $hold_slack
 }
-puts "eco_hold: [dict size $targets] endpoints under $hold_margin ps, [llength $skipped] left for lack of setup slack"
+puts "eco_hold: round $round, [dict size $targets] endpoints under $hold_margin ps, [llength $skipped] left for lack of setup slack"
 foreach item $skipped {
   puts "eco_hold: left $item"
+}
+if {$round > 1 && [dict size $targets] == 0} {
+  error "hold is under the check and no endpoint under $hold_margin ps can take a buffer"
 }
 if {[dict size $targets] > $buffer_limit} {
   error "[dict size $targets] endpoints under the hold margin, more than the $buffer_limit this stage will route"
@@ -76,13 +96,17 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 set touched {}
 set count 0
+set prefix eco_hold_
+if {$round > 1} {
+  set prefix eco_hold${round}_
+}
 dict for {name slack} $targets {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
   set net [$iterm getNet]
   set location [[$iterm getInst] getLocation]
   insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location [list [ord::dbu_to_microns [lindex $location 0]] \
-    [ord::dbu_to_microns [lindex $location 1]]] -buffer_name eco_hold_$count -net_name eco_hold_net_$count
+    [ord::dbu_to_microns [lindex $location 1]]] -buffer_name $prefix$count -net_name ${prefix}net_$count
   dict set touched [$net getName] 1
   incr count
 }
@@ -95,15 +119,15 @@ foreach inst $fixed {
 # the touched nets lose their wires and are routed again
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $touched $name] || [string match eco_hold_net_* $name]} {
+  if {[dict exists $touched $name] || [string match ${prefix}net_* $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
 }
-global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion_$round.rpt
 
-detailed_route -output_drc $report_dir/eco_hold_drc.rpt -verbose 1
+detailed_route -output_drc $report_dir/eco_hold_drc_$round.rpt -verbose 1
 
 write_db $flow_dir/eco_hold.odb

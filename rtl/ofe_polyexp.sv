@@ -105,14 +105,14 @@ module ofe_polyexp (
 
   logic signed [15:0] q10_q;
   logic signed [15:0] q01_q;
-  logic signed [14:0] q11_q;
+  logic signed [15:0] q11_q;
   logic signed [15:0] xx_q;
   logic signed [15:0] yy_q;
 
   always_ff @(posedge gated_clk) begin
     q10_q <= (16'(v0[3]) <<< 2) + (16'(v0[4]) <<< 1) - (16'(v0[1]) <<< 2) - (16'(v0[0]) <<< 1);
     q01_q <= 16'(v1[0]) + (16'(v1[1]) <<< 2) + (16'(v1[2]) <<< 2) + (16'(v1[2]) <<< 1) + (16'(v1[3]) <<< 2) + 16'(v1[4]);
-    q11_q <= (15'(v1[3]) <<< 2) + (15'(v1[4]) <<< 1) - (15'(v1[1]) <<< 2) - (15'(v1[0]) <<< 1);
+    q11_q <= (16'(v1[3]) <<< 2) + (16'(v1[4]) <<< 1) - (16'(v1[1]) <<< 2) - (16'(v1[0]) <<< 1);
     xx_q <= 16'(v0[0]) + (16'(v0[0]) <<< 1) + 16'(v0[4]) + (16'(v0[4]) <<< 1) - (16'(v0[2]) <<< 2) - (16'(v0[2]) <<< 1);
     yy_q <= 16'(u[0]) + (16'(u[1]) <<< 2) + (16'(u[2]) <<< 2) + (16'(u[2]) <<< 1) + (16'(u[3]) <<< 2) + 16'(u[4]);
   end
@@ -134,7 +134,7 @@ module ofe_polyexp (
     .result (by)
   );
 
-  ofe_round_sat #(.IN_W(15), .OUT_W(12), .SHIFT_W(3)) u_round_rxy (
+  ofe_round_sat #(.IN_W(16), .OUT_W(12), .SHIFT_W(3)) u_round_rxy (
     .value  (q11_q),
     .shift  (3'd4),
     .result (rxy)

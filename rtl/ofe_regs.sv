@@ -29,7 +29,7 @@ module ofe_regs (
   input  logic [23:0] core_clamp_count
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4F46_4532;
+  localparam logic [31:0] ID_VALUE = 32'h4F46_4533;
 
   localparam logic [9:0] ADDR_ID     = 10'h000;
   localparam logic [9:0] ADDR_CTRL   = 10'h001;
@@ -70,6 +70,11 @@ module ofe_regs (
   logic        start_ignored;
   logic        frame1_error;
   logic        frame2_error;
+  logic        flags_live;
+  logic        error_cur_seen;
+  logic        error_ref_seen;
+  logic        error_cur_set;
+  logic        error_ref_set;
 
   logic        write_ctrl;
   logic        write_status;
@@ -239,6 +244,26 @@ module ofe_regs (
   assign status_busy = busy | pass_open;
   assign clear_bits = write_status ? (ahb_hwdata[5:1] & lane_mask[5:1]) : 5'd0;
 
+  // framing flags
+  // The core holds a flag until its next pass begins, so each flag is taken once, and only
+  // after the acknowledge of the pass it belongs to. The core clears both flags two clk cycles
+  // before it raises the acknowledge, so a flag still high from the previous pass is never
+  // taken for the new one, and a W1C write or a register reset is not undone by a stale flag.
+  assign error_cur_set = error_cur_sync & flags_live & ~error_cur_seen;
+  assign error_ref_set = error_ref_sync & flags_live & ~error_ref_seen;
+
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn) begin
+      flags_live <= 1'b0;
+      error_cur_seen <= 1'b0;
+      error_ref_seen <= 1'b0;
+    end else begin
+      flags_live <= ~start_accept & (flags_live | ack_sync);
+      error_cur_seen <= error_cur_sync & flags_live;
+      error_ref_seen <= error_ref_sync & flags_live;
+    end
+  end
+
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       pass_open <= 1'b0;
@@ -252,8 +277,8 @@ module ofe_regs (
       done <= (done & ~clear_bits[1]) | (pass_end & ~reset_flag_sync);
       aborted <= (aborted & ~clear_bits[2]) | (pass_end & reset_flag_sync);
       start_ignored <= (start_ignored & ~clear_bits[3]) | (start_write & ~start_accept);
-      frame1_error <= (frame1_error & ~clear_bits[4]) | error_cur_sync;
-      frame2_error <= (frame2_error & ~clear_bits[5]) | error_ref_sync;
+      frame1_error <= (frame1_error & ~clear_bits[4]) | error_cur_set;
+      frame2_error <= (frame2_error & ~clear_bits[5]) | error_ref_set;
     end
   end
 

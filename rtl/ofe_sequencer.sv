@@ -17,6 +17,7 @@ module ofe_sequencer (
   output logic              core_error_ref,
   input  logic              cur_error,
   input  logic              ref_error,
+  output logic              error_clear,
 
   output logic              pass_start,
   output logic              pass_flow,
@@ -328,8 +329,12 @@ module ofe_sequencer (
   end
 
   // framing flags
+  // Both copies clear on the edge that drops idle, two cycles ahead of the acknowledge, so the
+  // register file sees them low before it sees the acknowledge of the pass they belong to.
+  assign error_clear = capture;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | capture) begin
       core_error_cur <= 1'b0;
       core_error_ref <= 1'b0;
     end else begin

@@ -20,6 +20,7 @@ module ofe_stream_in (
   input  logic         pop,
 
   input  logic         stripe_allow,
+  input  logic         error_clear,
   output logic         frame_error
 );
 
@@ -128,7 +129,7 @@ module ofe_stream_in (
 
   // framing check
   always_ff @(posedge clk) begin
-    if (rst | pass_start) begin
+    if (rst | error_clear) begin
       frame_error <= 1'b0;
     end else if (accept & (tlast ^ beat_last)) begin
       frame_error <= 1'b1;

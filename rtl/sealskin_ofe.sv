@@ -50,6 +50,7 @@ module sealskin_ofe #(
   logic core_reset_flag;
   logic core_error_cur;
   logic core_error_ref;
+  logic error_clear;
 
   logic pass_start;
   logic pass_flow;
@@ -188,6 +189,7 @@ module sealskin_ofe #(
     .core_error_ref     (core_error_ref),
     .cur_error          (cur_error),
     .ref_error          (ref_error),
+    .error_clear        (error_clear),
     .pass_start         (pass_start),
     .pass_flow          (pass_flow),
     .build_shift        (build_shift),
@@ -240,6 +242,7 @@ module sealskin_ofe #(
     .head_data    (cur_head_data),
     .pop          (cur_pop),
     .stripe_allow (cur_stripe_allow),
+    .error_clear  (error_clear),
     .frame_error  (cur_error)
   );
 
@@ -261,6 +264,7 @@ module sealskin_ofe #(
     .head_data    (ref_head_data),
     .pop          (ref_pop),
     .stripe_allow (1'b1),
+    .error_clear  (error_clear),
     .frame_error  (ref_error)
   );
 

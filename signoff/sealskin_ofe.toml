@@ -150,3 +150,8 @@ fails = "bench:run/test=clamped,seed=11"
 [[fault]]
 patch = "tests/faults/count_core_reset.patch"
 fails = "bench:run/test=clamped,seed=11"
+
+# hold kept inside the block, since flat timing at the SoC top reads internal hold paths 4 to 6 ps worse
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
