@@ -73,7 +73,8 @@ Connection
 The AHB-Lite slave, both clocks, both resets and the scan ports enter on the
 west edge. ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0 at all times, so the
 bridge may tie its ready input for this slave. ``clk`` and ``hclk`` are
-asynchronous. The block times its own crossings, so the SoC needs no
+asynchronous. Each clock may run at or below its rated frequency, in any
+ratio to the other. The block times its own crossings, so the SoC needs no
 constraint between them beyond its own clock groups.
 
 Timing budgets and clock insertion
@@ -142,12 +143,13 @@ reset                            behaviour at the ports
 ================================ ====================================================
 
 After either reset no stream accepts a beat until a new pass that uses it
-is started. The frame-2 stream then accepts at once in a flow pass, and the
-frame-1 stream once the stripe can run (in a flow pass, when the window
-holds the stripe's first 13 rows). The first START after a core reset is
-legal in the first ``hclk`` cycle in which STATUS shows BUSY at 0. The
-interface document states the outcome of each reset in every state of the
-start handshake.
+is started. In a flow pass the frame-2 stream raises ``tready`` within one
+``hclk`` cycle and six ``clk`` cycles of the edge that ends the START write.
+The frame-1 stream accepts once the stripe can run, in a flow pass when the
+window holds the stripe's first 13 rows. A START whose data phase is the
+first ``hclk`` cycle in which STATUS reads BUSY at 0 after a core reset is
+accepted. The interface document states the outcome of each reset in every
+state of the start handshake.
 
 Scan
 ----
@@ -200,16 +202,11 @@ Throughput and frame budget
 ---------------------------
 
 The block takes one frame-1 pixel per cycle within a stripe, 1,000 pixels
-per 1,000 cycles as the testbench's workload measures it. Each flow stripe
-adds 496 cycles of window fill and pipeline drain
-(``stripe_overhead_cycles``), so a 1080p flow pass of 40 stripes takes
-40 x (52 x 1,080 + 496) = 2,266,240 cycles. The three levels of one
-iteration take 2,983,120 cycles (the specification's frame budget). A 1080p60
-frame at 1.125 GHz has 18,750,000 cycles. The expansion passes of the new
-frame cost no more than one iteration over the three levels, which leaves
-15,766,880 cycles, or five warp-solve iterations at every level with about
-0.85 million cycles to spare. The figures come from the ``workload`` run of
-the testbench in sign-off run R21.
+per 1,000 cycles as the testbench's workload measures it (sign-off run R21).
+Each flow stripe adds a fixed overhead of window fill and pipeline drain. The
+specification's frame budget gives the cycles of a flow pass at each level of
+the 1080p pyramid. A 1080p60 frame at 1.125 GHz holds the expansion passes
+and five warp-solve iterations at every level.
 
 What rests on estimates
 -----------------------

@@ -123,26 +123,27 @@ the core. Within a stripe, while every stream is ready, frame-1 beats are
 then taken at one per cycle. A flow stripe of fewer than 32 input columns is
 the exception: a pixel of row ``y`` needs window rows up to ``y + 12``, and a
 window row takes 32 frame-2 beats, so each later row of such a stripe may
-pause within its first three beats until its window row has arrived. The
-frame-2 stream is unused in an expansion pass. Between passes, and after a core reset, the block
-accepts no beat, whatever the DMA presents.
+pause before its third beat until its window row has arrived. The frame-2
+stream is unused in an expansion pass. Between passes, and after a core
+reset, the block accepts no beat, whatever the DMA presents.
 
 Throughput is one frame-1 beat per cycle while every stream is ready. Each
 stripe adds a fixed overhead for the window fill and the drain of the
-pipeline, measured by the testbench as ``stripe_overhead_cycles``.
-In an expansion pass the overhead is the drain alone. While every stream is
-ready, the first frame-1 beat of a stripe is taken 105 cycles after the last
-beat of the previous stripe, which leaves one cycle for each of the 104
-entries of the two drain rows.
+pipeline (see the specification, Frame budget). In an expansion pass the
+overhead is the drain alone. While every stream is ready, the first frame-1
+beat of a stripe is taken 105 cycles after the last beat of the previous
+stripe, which leaves one cycle for each of the 104 entries of the two drain
+rows.
 
 Registers
 ---------
 
 The registers are 32 bits wide at word addresses. Reads of unmapped
 addresses return 0. Writes to unmapped addresses and to read-only registers
+are ignored. Bits that the table does not list read 0, and writes to them
 are ignored. Every transfer completes without wait states with an OKAY
-response. A write updates only the byte lanes that ``ahb_hsize`` and
-``ahb_haddr[1:0]`` select.
+response. A write acts on the ``hclk`` edge that ends its data phase and
+updates only the byte lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select.
 
 ======= ========= ====== ======== ===========================================================
 offset  name      access revision fields
@@ -154,8 +155,8 @@ offset  name      access revision fields
 0x00C   PASS      RW     1.0, 1.1 [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
 0x010   SIZE      RW     1.0, 1.1 [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
 0x014   SHIFT     RW     1.0, 1.1 [4:0] BUILD_SHIFT
-0x018   LAMBDA    RW     1.0, 1.1 [23:0] determinant constant
-0x01C   CLAMPED   RO     1.1      [23:0] clamp count of the last pass; [31:24] read 0
+0x018   LAMBDA    RW     1.0, 1.1 [23:0] determinant constant, unsigned
+0x01C   CLAMPED   RO     1.1      [23:0] clamp count of the last pass
 ======= ========= ====== ======== ===========================================================
 
 All RW fields reset to 0, and so does CLAMPED. LEVEL has no effect on the
@@ -166,8 +167,9 @@ is written to them. In revision 1.0 the address 0x01C is unmapped and reads
 =============== ==================================================================
 bit             set when
 =============== ==================================================================
-BUSY            from the cycle after an accepted START until the pass has ended and
-                the core's idle has returned; also while the core is held in reset
+BUSY            from the cycle after an accepted START until the pass's last result
+                beat has been taken and the core's idle has returned; also while
+                the core is held in reset
 DONE            BUSY falls after a pass that ran to its end
 ABORTED         BUSY falls after a pass that a core reset ended, or after a request
                 that the core acknowledged without starting
@@ -212,11 +214,14 @@ pyramid level or iteration is needed for them.
 Resets
 ------
 
-``rst_n`` is asynchronous to ``clk``. It is synchronized for assertion and
-release, so the block's stream outputs change only at a ``clk`` edge, two to
-three cycles after ``rst_n`` changes. ``ahb_hresetn`` is asserted at any time
-and released synchronously to ``hclk``. It must be held for at least four
-``hclk`` cycles.
+Each clock may run at or below its rated frequency, in any ratio to the
+other. ``rst_n`` is asynchronous to ``clk``. It is synchronized for assertion
+and release, so the block's stream outputs change only at a ``clk`` edge, two
+to three cycles after ``rst_n`` changes. ``rst_n`` must be held low for at
+least two ``clk`` cycles. BUSY reads 1 from two ``hclk`` cycles after the
+third ``clk`` edge that follows the fall of ``rst_n``. ``ahb_hresetn`` is
+asserted at any time and released synchronously to ``hclk``. It must be held
+for at least four cycles of the slower of ``hclk`` and ``clk``.
 
 ================================ ====================================================
 event                            outcome
@@ -228,7 +233,9 @@ event                            outcome
                                  BUSY stays 1 while the core is in reset and then
                                  falls with ABORTED set
 ``rst_n`` alone, request open    the core acknowledges the request after its reset
-                                 without starting a pass; ABORTED is set
+                                 without starting a pass; ABORTED is set; a request
+                                 that reaches the core only after its reset has
+                                 ended starts a normal pass, which ends with DONE
 ``ahb_hresetn`` alone, idle      registers return to their reset values
 ``ahb_hresetn`` alone, pass      registers return to their reset values; the core
 running                          finishes the pass with the configuration it copied;
@@ -259,8 +266,9 @@ result and DONE                  with ABORTED and 0, never with a partial count
 ================================ ====================================================
 
 An AHB-Lite transfer whose address phase falls in the first ``hclk`` cycle
-after ``ahb_hresetn`` is released is taken normally. A pass may be started in
-the first ``hclk`` cycle after the core's reset has ended as seen by BUSY.
+after ``ahb_hresetn`` is released is taken normally. A START whose data
+phase is the first ``hclk`` cycle in which STATUS reads BUSY at 0 after a core
+reset is accepted.
 
 Contention
 ----------
@@ -272,8 +280,9 @@ START while BUSY                   ignored; START_IGNORED set; the running pass 
                                    unaffected, and CLAMPED (1.1) keeps its value
 write to PASS, SIZE, SHIFT or      takes effect at the next START
 LAMBDA during a pass
-W1C write to STATUS in the cycle   the set wins: the bit reads 1 afterwards
-an event sets the same bit
+W1C write to STATUS whose data     the set wins: the bit reads 1 afterwards
+phase ends on the edge that sets
+the same bit
 read of CLAMPED while BUSY (1.1)   returns the value left by the previous pass
 read of CLAMPED whose data phase   returns the new count, which is loaded on the same
 is the first ``hclk`` cycle after  edge as DONE

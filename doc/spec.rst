@@ -63,7 +63,8 @@ window columns ``2 b`` and ``2 b + 1``.
 Number formats and narrowing
 ----------------------------
 
-All values are two's complement integers with an implied binary point.
+Values are two's complement integers with an implied binary point, except
+luma and the determinant constant LAMBDA, which are unsigned.
 
 =================== ======= ================ =====================================
 value               bits    fraction bits    range
@@ -119,7 +120,7 @@ coefficient definition
 The exact quadratic term is ``(q20 - q00) / 384``, which with four fraction
 bits is a division by 24. The constant 2731 / 65536 stands for 1/24; it is
 0.0014% high. For luma in 0 to 255 no coefficient saturates: ``|bx|`` stays
-below 1531, ``|rxx|`` below 1021 and ``|rxy|`` below 1148.
+below 1531, ``|rxx|`` below 1021 and ``|rxy|`` at most 1148.
 
 Gather and interpolation
 ------------------------
@@ -540,26 +541,29 @@ applies to every path between the two clocks.
 Frame budget
 ------------
 
-The testbench measures the stripe overhead of a flow pass, from the first
-input beat to the last result beat less the frame-1 beats, at 496 cycles a
-stripe (``stripe_overhead_cycles``). Most of it is the window fill of 13 rows
-of 32 beats before a stripe's first pixel, plus the 9-cycle release of the
-previous stripe. A flow pass then costs ``S (c HEIGHT + 496)`` cycles:
+While every stream is ready, a flow pass whose stripes have 32 or more input
+columns takes ``S (c HEIGHT + 427) + 138`` cycles from its first input beat
+to its last result beat. Most of the 427 cycles of each stripe are the window
+fill of 13 rows of 32 beats before the stripe's first pixel, plus the 9-cycle
+release of the previous stripe. The testbench's workload pass of 96 x 24
+pixels (two stripes) takes 3,488 cycles, which it reports as 496 cycles a
+stripe beyond the frame-1 beats (``stripe_overhead_cycles``). At the three
+levels the stripes are full, with ``c = 52``:
 
 ========= =========== ======== ===============
 level     image       stripes  cycles a pass
 ========= =========== ======== ===============
-0         1920 x 1080 40       2,266,240
-1         960 x 540   20       571,520
-2         480 x 270   10       145,360
-all                            2,983,120
+0         1920 x 1080 40       2,263,618
+1         960 x 540   20       570,278
+2         480 x 270   10       144,808
+all                            2,978,704
 ========= =========== ======== ===============
 
 A 1080p60 frame at 1.125 GHz has 18,750,000 cycles. The expansion passes of
 the new frame at the three levels take no more than one flow iteration over
 the three levels, since their overhead is the drain alone. That leaves
 15.77 million cycles, or five warp-solve iterations at every level with
-about 0.85 million cycles to spare.
+about 0.88 million cycles to spare.
 
 Physical plan
 -------------

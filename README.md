@@ -33,7 +33,7 @@ in [runs/](runs/README.rst).
 | cells | about 61,000 planned (first estimate 52,000; the multipliers, delay line and queue came out larger, run R1; ceiling 104,000) | 60,720 in the synthesized netlist (sign-off's count) | R21 |
 | SLVT share | at most 32% | 2.7% of logic cells (1,895 of 70,101) after the ECO (`scripts/check_layout.tcl`) | R21 |
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 (`bench_pixels_per_kcycle`) | R21 bench |
-| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (stripe overhead 496 cycles) | R21 bench |
+| 1080p flow pass | at most 2,300,000 cycles | 2,266,240 (`hd_flow_pass_cycles`, the goal's bound 40 x (52 x 1,080 + 496) from the workload's stripe overhead of 496 cycles, not a measured pass) | R21 bench |
 | gather latency | at most 9 cycles | 8 cycles, by construction and RTL assertion; planted faults `gather_late` and `gather_late_retimed` caught | R21 bench |
 | window read nets | under 120 um routed | 67.1 um worst of 480 (`scripts/check_layout.tcl`) | R21 |
 | outline | 2:1, long edge south, 47% starting utilisation, locked at 32,481 to 32,483 um2 | die 254.88 x 127.44 um (32,482 um2, sign-off `goals`); 50.4% of the core with macros when routed | R21 |
@@ -86,7 +86,7 @@ database and signed off with `--release`
 | scan | chains within 10%, new hclk flops ahead of the lockup latch | 599 to 625, shift simulation through all 16 chains passes | R23 |
 | abstract | 1.0's LEF apart from comments | equal (`make eco1-lef`) | R23 |
 | timing models | within 5 ps of the flat block | within 4.2 ps per port group | R23 |
-| every 1.0 target | as in the table above | all met: throughput 1,000, 1080p pass 2,266,240 cycles, IR 2.28%, power 103.2 mW, DRC and LVS pass | R23 |
+| every 1.0 target | as in the table above | all met: throughput 1,000, 1080p pass bound 2,266,240 cycles, IR 2.28%, power 103.2 mW, DRC and LVS pass | R23 |
 
 R23's release sign-off passed every check except `record`, which had no
 row for `sealskin_ofe_eco1` yet. A separate `signoff run
