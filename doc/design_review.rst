@@ -7,7 +7,11 @@ that they could show. Each row below gives the failing case, the fix that the
 specification now carries, and the test or run that covers it. Rows DR-1 to
 DR-10 come from the first review, rows DR-11 to DR-16 from a second
 reading of the plan, and rows DR-17 to DR-20 from the review of revision 1.1
-(the clamp count, added by functional ECO on release 1.0).
+(the clamp count, added by functional ECO on release 1.0). Rows DR-21 to
+DR-24 are faults of revision 1.1 found after its delivery, each with the
+input that showed it, and revision 1.2 carries their fixes. Rows DR-18 to
+DR-20 concern the ECO alone; its scripts run at commit a301670, and revision
+1.2 is laid out by the full flow.
 
 .. list-table::
    :header-rows: 1
@@ -168,9 +172,9 @@ reading of the plan, and rows DR-17 to DR-20 from the review of revision 1.1
      - The count is cleared only by a pass's start. The register file loads
        it on the edge that sets DONE and loads 0 on the edge that sets
        ABORTED.
-     - ECO bench run ``clamped``, ``rst_n`` at 0 to 12 clk cycles after the
+     - bench run ``clamped``, ``rst_n`` at 0 to 12 clk cycles after the
        last result (DONE with the whole count or ABORTED with 0); planted
-       fault ``eco1_count_core_reset``
+       fault ``count_core_reset``
    * - DR-18
      - serious
      - Replacing the whole fan-in cone of ``ahb_hrdata`` removed the port
@@ -203,3 +207,47 @@ reading of the plan, and rows DR-17 to DR-20 from the review of revision 1.1
        stage before fill, and its buffers count within the 600 cells.
      - ECO sign-off ``slack`` with the ``hold_slack_ns`` goal of 10 ps and the
        ``cells_added`` goal of 600
+   * - DR-21
+     - serious
+     - An expansion pass of 14 x 5 pixels, luma 0 but for two 5 x 5
+       neighbourhoods on row 2 with 255 where ``dx dy > 0`` (column 3) and
+       where ``dx dy < 0`` (column 9), gave ``rxy`` -901 and +901 where the
+       model gives +1148 and -1148. ``q11`` was held in 15 bits, and
+       ``|q11|`` reaches 12 x 1530 = 18360.
+     - ``q11`` is held in 16 bits. Every intermediate width of the expansion
+       and of the other units was compared with the range that the
+       specification's formulas reach for legal input.
+     - bench run ``exp_corners``; planted fault ``rxy_wrap``
+   * - DR-22
+     - minor
+     - After a flow pass whose third frame-1 beat carried ``tlast``, STATUS
+       read 0x12, and a W1C write of 0x3E or ``ahb_hresetn`` left 0x10 until
+       the next START. The register file ORed the synchronized core flag into
+       the bit on every edge, and the core held the flag until its next pass.
+     - The register file takes each flag once per pass, after the
+       acknowledge of that pass.
+     - bench run ``framing_clear``; planted fault ``status_flag_or``
+   * - DR-23
+     - minor
+     - Setting the bit on a rising edge of the synchronized flag loses errors:
+       between two passes that both have a framing error on their first beat
+       the core's flag was low for about one clk cycle, which the hclk
+       synchronizer usually misses.
+     - The core clears both framing flags on the edge that drops idle, two
+       clk cycles before the acknowledge, so the register file sees the flag
+       low before it sees the acknowledge of the next pass.
+     - bench run ``framing_repeat`` (three expansion passes with the error on
+       frame-1 beat 0, then three flow passes with it on frame-2 beat 0, W1C
+       after each); planted fault ``status_flag_edge``
+   * - DR-24
+     - serious
+     - A rebuild of the revision 1.1 layout ended with hold at 9.16 ps
+       against the 10 ps goal (``ahb_hwdata[16]`` to
+       ``u_regs.height[0]_reg/D`` at FF). The hold stage buffered endpoints
+       under exactly 10 ps, routed the touched nets once and did not time the
+       result again.
+     - The hold stage buffers endpoints under 12 ps, extracts and times each
+       round after routing, and fails when hold stays under 11 ps after three
+       rounds.
+     - the hold stage's own check in every full build; sign-off goal
+       ``hold_slack_ns`` of 10 ps

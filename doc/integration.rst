@@ -8,11 +8,12 @@ and each names its run.
 Hand-off views
 --------------
 
-``make gds views`` writes the hand-off set from the routed database into
-``build/flow`` and ``build/flow/views``. Every view is generated from the
-final database and names the script that wrote it, in a comment on its
-first line or, in the Liberty files, in the library's ``comment``
-attribute. The views are not kept in the repository.
+The hand-off is revision 1.2 of the block (ID 0x4F46_4533), laid out by a
+full run of the flow from its RTL. ``make gds views`` writes the hand-off
+set from the routed database into ``build/flow`` and ``build/flow/views``.
+Every view is generated from the final database and names the script that
+wrote it, in a comment on its first line or, in the Liberty files, in the
+library's ``comment`` attribute. The views are not kept in the repository.
 
 ======================================== ==================================================
 file                                     view
@@ -40,17 +41,10 @@ counted twice. ``make check-model`` times a one-instance top built from the
 models and compares each port group with the block's own timing
 (``runs/model_readback.rst``).
 
-Revision 1.1 is handed off from the ECO's database in ``build/eco1``, built
-by ``make eco1-gds eco1-views`` with the same file names under
-``build/eco1/views``. Its abstract equals release 1.0's apart from the
-comment lines (``make eco1-lef``), so the SoC floorplan and pin connection do
-not change. Its netlist, timing models, SPEF, SDC and scan description are
-new. The scan chains are 599 to 625 flops long in run R23, and the chains
-that took the new flops change their length and, with it, whether they
-deliver ``scan_out`` inverted, which the scan description gives per chain.
-In R23 the timing models agree with the flat block within 4.2 ps per port
-group, and the hclk insertion delay has a mean 8.0 ps after the clk mean
-(5.4 ps in release 1.0).
+The abstract keeps the outline (254.88 by 127.44 um), pins and pin order of
+release 1.0, so the SoC floorplan and pin connection do not change. The
+netlist, timing models, SPEF, SDC and scan description are new in revision
+1.2.
 
 Placement in the SoC
 --------------------

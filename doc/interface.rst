@@ -10,13 +10,21 @@ specification.
 Revisions
 ---------
 
-Two revisions of the block are described. Revision 1.0 is release 1.0.
-Revision 1.1 adds the CLAMPED register, which reports how many frame-1 beats
-of the last pass sampled frame 2 at the edge of the window's reach, and
-changes the value of ID. Ports, pins, pin order and outline are the same in
-both revisions, and the abstract LEF differs only in its comment lines. Beat
-formats, stream behaviour and the other registers are also unchanged. Text
-that names no revision applies to both.
+This document specifies revision 1.2 of the block, whose ID reads
+0x4F46_4533. Revision 1.0 (release 1.0) and revision 1.1 have the same
+ports, pins, pin order, outline, beat formats and stream behaviour, and a
+driver tells the three apart by ID. The CLAMPED register exists in revisions
+1.1 and 1.2. In revision 1.0 its address 0x01C is unmapped and reads 0.
+
+Revisions 1.0 and 1.1 also differ from 1.2 in two ways that a driver can
+see:
+
+* In an expansion pass, a pixel at a high-contrast corner whose ``|q11|`` is
+  16,384 or more (see the specification, Polynomial expansion) gets an
+  ``rxy`` of the wrong sign and magnitude.
+* Once FRAME1_ERROR or FRAME2_ERROR is set, neither a W1C write nor
+  ``ahb_hresetn`` clears it. The bit can be cleared only after a later pass
+  has started.
 
 Ports
 -----
@@ -145,24 +153,23 @@ are ignored. Every transfer completes without wait states with an OKAY
 response. A write acts on the ``hclk`` edge that ends its data phase and
 updates only the byte lanes that ``ahb_hsize`` and ``ahb_haddr[1:0]`` select.
 
-======= ========= ====== ======== ===========================================================
+======= ========= ====== ======== =====================================================================
 offset  name      access revision fields
-======= ========= ====== ======== ===========================================================
-0x000   ID        RO     1.0, 1.1 [31:0] 0x4F46_4531 in 1.0, 0x4F46_4532 in 1.1
-0x004   CTRL      WO     1.0, 1.1 [0] START: writing 1 requests a pass; reads 0
-0x008   STATUS    RO/W1C 1.0, 1.1 [0] BUSY (RO); [1] DONE; [2] ABORTED; [3] START_IGNORED;
+======= ========= ====== ======== =====================================================================
+0x000   ID        RO     all      [31:0] 0x4F46_4533 in 1.2, 0x4F46_4532 in 1.1, 0x4F46_4531 in 1.0
+0x004   CTRL      WO     all      [0] START: writing 1 requests a pass; reads 0
+0x008   STATUS    RO/W1C all      [0] BUSY (RO); [1] DONE; [2] ABORTED; [3] START_IGNORED;
                                   [4] FRAME1_ERROR; [5] FRAME2_ERROR
-0x00C   PASS      RW     1.0, 1.1 [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
-0x010   SIZE      RW     1.0, 1.1 [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
-0x014   SHIFT     RW     1.0, 1.1 [4:0] BUILD_SHIFT
-0x018   LAMBDA    RW     1.0, 1.1 [23:0] determinant constant, unsigned
-0x01C   CLAMPED   RO     1.1      [23:0] clamp count of the last pass
-======= ========= ====== ======== ===========================================================
+0x00C   PASS      RW     all      [0] TYPE: 0 expansion, 1 flow; [5:4] LEVEL
+0x010   SIZE      RW     all      [10:0] WIDTH in output pixels; [26:16] HEIGHT in rows
+0x014   SHIFT     RW     all      [4:0] BUILD_SHIFT
+0x018   LAMBDA    RW     all      [23:0] determinant constant, unsigned
+0x01C   CLAMPED   RO     1.1, 1.2 [23:0] clamp count of the last pass
+======= ========= ====== ======== =====================================================================
 
 All RW fields reset to 0, and so does CLAMPED. LEVEL has no effect on the
 block and is kept for the driver. The sticky STATUS bits [5:1] clear when 1
-is written to them. In revision 1.0 the address 0x01C is unmapped and reads
-0, so a driver tells the revisions apart by ID.
+is written to them.
 
 =============== ==================================================================
 bit             set when
@@ -174,16 +181,18 @@ DONE            BUSY falls after a pass that ran to its end
 ABORTED         BUSY falls after a pass that a core reset ended, or after a request
                 that the core acknowledged without starting
 START_IGNORED   START is written while BUSY is 1, or with WIDTH or HEIGHT 0
-FRAME1_ERROR    the frame-1 stream had a framing error in the last pass
-FRAME2_ERROR    the frame-2 stream had a framing error in the last pass
+FRAME1_ERROR    a pass had a framing error on the frame-1 stream
+FRAME2_ERROR    a pass had a framing error on the frame-2 stream
 =============== ==================================================================
 
-The framing bits follow flags that the core clears at the start of each pass,
-so they set during or after the pass in which the error occurred.
+A framing bit is set once for each pass in which its stream had a framing
+error. It can be set while the pass is running, and it is set by the time BUSY
+reads 0 after that pass. A W1C write or ``ahb_hresetn`` clears it, and it
+stays clear until a later pass has a framing error on that stream.
 
-DONE and ABORTED refer to a pass started since the last register reset. A
-pass that was already running when ``ahb_hresetn`` was asserted ends with
-BUSY falling and sets neither bit.
+DONE, ABORTED and the framing bits report only passes started since the last
+register reset. A pass that was already running when ``ahb_hresetn`` was
+asserted ends with BUSY falling and sets none of them.
 
 CLAMPED counts the frame-1 beats of the last pass whose relative sample was
 clamped to the window's reach in x, in y or in both (see the specification,
@@ -206,10 +215,10 @@ and waiting for BUSY to fall. The core copies the configuration at START, so
 writes to the configuration registers during a pass take effect at the next
 pass. A STATUS read in the cycle after the START write already shows BUSY.
 
-In revision 1.1 CLAMPED is read after a flow pass has ended with DONE. It
-tells the driver how many pixels sampled frame 2 at the edge of the window's
-reach. The solved flow of those pixels is limited by the reach, and another
-pyramid level or iteration is needed for them.
+CLAMPED is read after a flow pass has ended with DONE. It tells the driver
+how many pixels sampled frame 2 at the edge of the window's reach. The
+solved flow of those pixels is limited by the reach, and another pyramid
+level or iteration is needed for them.
 
 Resets
 ------
@@ -231,7 +240,9 @@ event                            outcome
                                  window and line buffers invalidated; no stream
                                  accepts or offers a beat until a new pass starts;
                                  BUSY stays 1 while the core is in reset and then
-                                 falls with ABORTED set
+                                 falls with ABORTED set; a framing error less than
+                                 one ``hclk`` cycle before the core enters reset can
+                                 go unreported
 ``rst_n`` alone, request open    the core acknowledges the request after its reset
                                  without starting a pass; ABORTED is set; a request
                                  that reaches the core only after its reset has
@@ -247,12 +258,11 @@ acknowledge                      withdrawn; the core either started the pass, an
 both                             the block returns to its reset state
 ================================ ====================================================
 
-In revision 1.1 the resets act on CLAMPED as below. The count behind
-CLAMPED is cleared in the core when a pass starts and is not cleared by
-``rst_n``.
+The resets act on CLAMPED as below. The count behind CLAMPED is cleared in
+the core when a pass starts and is not cleared by ``rst_n``.
 
 ================================ ====================================================
-event                            CLAMPED in revision 1.1
+event                            CLAMPED
 ================================ ====================================================
 ``ahb_hresetn``                  returns to 0. A pass already running then ends
                                  setting neither DONE nor ABORTED, and CLAMPED stays
@@ -277,18 +287,16 @@ Contention
 requests that meet                 outcome
 ================================== =====================================================
 START while BUSY                   ignored; START_IGNORED set; the running pass is
-                                   unaffected, and CLAMPED (1.1) keeps its value
+                                   unaffected, and CLAMPED keeps its value
 write to PASS, SIZE, SHIFT or      takes effect at the next START
 LAMBDA during a pass
 W1C write to STATUS whose data     the set wins: the bit reads 1 afterwards
 phase ends on the edge that sets
 the same bit
-read of CLAMPED while BUSY (1.1)   returns the value left by the previous pass
+read of CLAMPED while BUSY         returns the value left by the previous pass
 read of CLAMPED whose data phase   returns the new count, which is loaded on the same
 is the first ``hclk`` cycle after  edge as DONE
-DONE is set (1.1)
-write to 0x01C                     ignored, as a write to an unmapped address in 1.0
-                                   and to a read-only register in 1.1
+DONE is set
 frame-2 fill against gather reads  a window row is written only when no pixel in flight
                                    or waiting can read the row it replaces; the fill
                                    stalls the frame-2 stream until then

@@ -20,15 +20,13 @@ testbench compares every result bit for bit against it.
 Revisions
 ---------
 
-Revision 1.0 is release 1.0 (commit 742abc0), which keeps its own sign-off.
-Revision 1.1 adds the clamp count and the CLAMPED register that reports it.
-It is made by a functional ECO on the routed database of release 1.0. The RTL
-change is kept as a patch that the build applies to copies of the frozen
-sources, and the ECO keeps every unchanged cell of the layout in place. Ports,
-pins, pin order and outline are unchanged, and so is the abstract LEF apart
-from its comment lines. Cell counts, scan chain lengths and the figures of
-the physical plan are those of release 1.0. Text that names no revision
-applies to both.
+This document specifies revision 1.2 of the block (ID 0x4F46_4533). Its RTL
+carries the clamp count and the CLAMPED register that revision 1.1 added to
+release 1.0 (revision 1.0, commit 742abc0). Revision 1.2 is laid out by a
+full run of the flow from its RTL, with the floorplan script, outline, pins
+and pin order of release 1.0, and keeps nothing of release 1.0's database.
+The differences of the earlier revisions that a driver can see are listed in
+the interface document (Revisions).
 
 Passes and stripes
 ------------------
@@ -120,7 +118,10 @@ coefficient definition
 The exact quadratic term is ``(q20 - q00) / 384``, which with four fraction
 bits is a division by 24. The constant 2731 / 65536 stands for 1/24; it is
 0.0014% high. For luma in 0 to 255 no coefficient saturates: ``|bx|`` stays
-below 1531, ``|rxx|`` below 1021 and ``|rxy|`` at most 1148.
+below 1531, ``|rxx|`` below 1021 and ``|rxy|`` at most 1148. The largest
+``|q11|`` is 12 x 1530 = 18,360, reached at a full-contrast corner whose
+diagonal quadrants are bright and dark, so ``q11`` is held in 16 bits like
+``q10`` and ``q01``.
 
 Gather and interpolation
 ------------------------
@@ -156,14 +157,14 @@ with the displacement at which frame 2 was actually sampled. With the raw
 prior, a clamped pixel would add the clamped-off part of its flow on every
 iteration and diverge.
 
-In revision 1.1 the gather also counts the frame-1 beats of a pass whose
-relative sample was clamped, in x, in y or in both. A beat is clamped when
+The gather also counts the frame-1 beats of a pass whose relative sample was
+clamped, in x, in y or in both. A beat is clamped when
 ``dx - 64 ox`` or ``dy - 64 oy`` lies outside -384 to 383, and it counts once.
 Such a pixel sampled frame 2 at the edge of the window's reach, and its solved
 flow is limited there. The count tells the driver how many pixels need
 another pyramid level or iteration. It is read from the CLAMPED register
-(interface document, Registers). The reference model of revision 1.1
-computes the count of each pass from its frame-1 beats.
+(interface document, Registers). The reference model computes the count of
+each pass from its frame-1 beats.
 
 Equation build
 --------------
@@ -268,9 +269,9 @@ Only control state is reset. Datapath registers are not.
 Every clock gate's enable is ORed with its domain's reset, so a gated
 register sees the clock while reset is asserted. The gate of the held
 configuration is an exception, since the held copy has no reset (see
-Crossings). In revision 1.1 the gate of the clamp count is another, because
-its count must survive a core reset (see Clamp count). The clock gates' test
-enable is ``scan_en``.
+Crossings). The gate of the clamp count is another, because its count must
+survive a core reset (see Clamp count). The clock gates' test enable is
+``scan_en``.
 
 Crossings
 ---------
@@ -283,8 +284,8 @@ with held data:
 2. One hclk cycle later the request flop rises, unless ``ahb_hresetn`` is
    asserted.
 3. The core sees the synchronized request, drops its idle flag, clears its
-   reset flag, copies the held configuration, waits two clk cycles and raises
-   acknowledge.
+   reset flag and both framing error flags, copies the held configuration,
+   waits two clk cycles and raises acknowledge.
 4. The register file clears the request when it sees the synchronized
    acknowledge, and the core drops acknowledge when it sees the request low.
 5. At the end of the pass the core raises idle.
@@ -295,10 +296,10 @@ is 0.
 
 Status crosses from clk to hclk through two-flop synchronizers
 (``ofe_sync``): idle, acknowledge, the reset flag and the two framing error
-flags. The core changes the reset flag and idle at least two clk cycles
-before acknowledge, so the hclk side never sees acknowledge without them.
-The status synchronizers have no reset, so ``ahb_hresetn`` leaves BUSY to
-follow the core's idle.
+flags. The core changes the reset flag, idle and the framing flags at least
+two clk cycles before acknowledge, so the hclk side sees each change no later
+than it sees acknowledge, at any clock ratio. The status synchronizers have
+no reset, so ``ahb_hresetn`` leaves BUSY to follow the core's idle.
 
 Equation of BUSY: ``BUSY = pending | request | ack_sync | ~idle_sync``.
 
@@ -308,19 +309,29 @@ first cycle was open during the reset: the core acknowledges it without
 starting a pass and leaves its reset flag set, so the register file reports
 ABORTED when BUSY falls.
 
-In revision 1.1 the clamp count also crosses from clk to hclk. It needs no
-synchronizer, because it is stable whenever the register file loads it (see
-Clamp count).
+A framing error flag is set in its stream unit by a framing error, copied by
+the sequencer for the crossing, and held until the core takes the next start
+request or enters reset. The register file therefore takes each synchronized
+flag once per pass, and only after it has seen the acknowledge of that pass.
+A live bit enables the take. It is set by the synchronized acknowledge and
+cleared by an accepted START or by ``ahb_hresetn``. A seen register for each
+flag keeps a flag that stays high from being taken again, so a W1C write or
+``ahb_hresetn`` clears FRAME1_ERROR and FRAME2_ERROR until a later pass has a
+framing error. A flag left high by the previous pass already reads low when
+the live bit is set, by the order given above.
+
+The clamp count also crosses from clk to hclk. It needs no synchronizer,
+because it is stable whenever the register file loads it (see Clamp count).
 
 Scan
 ----
 
 Every flip-flop is an ASAP7 scan flip-flop (``SDFHx1``) with its scan enable
 on ``scan_en``. The flow stitches them after placement into 16 chains from
-``scan_in[i]`` to ``scan_out[i]``, 600 or 601 flip-flops each. Each chain takes
-a band of the die from south to north and runs east along the lower half of
-the band and back west along the upper half, so that it starts and ends near
-the scan ports.
+``scan_in[i]`` to ``scan_out[i]`` of nearly equal length. Each chain takes
+a band of the die with an equal share of the flip-flops, from south to north,
+and runs east along the lower half of the band and back west along the upper
+half, so that it starts and ends near the scan ports.
 
 The scan flip-flop has only an inverted output, and each link runs from QN to
 the next SI. A chain of odd length therefore returns the complement of what
@@ -345,7 +356,7 @@ module                    function
 ``ofe_stream_in``         two-entry skid buffer at a 128-bit input, beat counting, framing check
 ``ofe_stream_out``        three-entry output buffer at the 64-bit result port
 ``ofe_window``            frame-2 fill, eight window macros, fill release
-``ofe_gather``            admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue, clamp count (1.1)
+``ofe_gather``            admission, position and clamp, bank addresses, crossbar, frame-1 delay line, output queue, clamp count
 ``ofe_interp``            bilinear interpolation of the five coefficients
 ``ofe_build``             matrix and right-hand terms and their narrowing
 ``ofe_average``           vertical window in the two averaging macros, horizontal window, luma rows in an expansion pass
@@ -508,8 +519,8 @@ has left and loads the output register.
 Clamp count
 ~~~~~~~~~~~
 
-The clamp count of revision 1.1 is a 24-bit counter in the clk domain, kept
-in ``ofe_gather`` beside the clamp. It increments in each cycle in which G1
+The clamp count is a 24-bit counter in the clk domain, kept in
+``ofe_gather`` beside the clamp. It increments in each cycle in which G1
 holds a beat whose unclamped relative sample (``sample_x`` or ``sample_y``,
 17 bits in units of 1/64 pixel) lies outside -384 to 383. The counter only
 observes G1 and adds nothing to the pipeline, and the gather latency stays 8
@@ -594,7 +605,7 @@ and solve logic fill the south-east below them, next to the result pins. The
 register file and the hclk logic sit in the north-west corner by their pins.
 Channels between macros get soft placement blockages.
 
-The clock enters on the west edge. The RTL's 41 clock gates are cloned
+The clock enters on the west edge. The RTL's clock gates are cloned
 after placement so that each clone drives at most 16 registers of one
 placement cluster, spread over no more than 40 um of half perimeter, which
 keeps the clock-pin slew under 60 ps at the typical corner. One tree is built
@@ -656,5 +667,8 @@ typical timing view, so their 218 ps read is derated by 10%.
 Inside the block every hold check keeps at least 10 ps at every corner on the
 block's own extraction. Flat timing of the block inside the SoC can read hold
 a few picoseconds worse than the block alone, so a path that only just meets
-here could fail at the top. The last ECO stage therefore puts a buffer in
-front of each endpoint below that margin and routes the touched nets again.
+here could fail at the top. The hold stage of the flow therefore puts a
+buffer in front of each endpoint under 12 ps and routes the touched nets
+again, then extracts and times the block. It repeats this for up to three
+rounds while any hold check is under 11 ps, and the flow stops with an error
+if one still is.
