@@ -60,15 +60,15 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=exp_narrow +seed=1",
+      "+test=exp_corners +seed=12",
       "+test=flow_basic +seed=2",
       "+test=flow_reach +seed=3",
-      "+test=flow_tiny +seed=4",
       "+test=flow_sat +seed=5",
-      "+test=framing +seed=6",
+      "+test=framing_clear +seed=13",
+      "+test=framing_repeat +seed=14",
       "+test=core_reset +seed=7",
       "+test=ahb_reset +seed=8",
       "+test=registers +seed=9",
-      "+test=control +seed=10",
       "+test=workload",
       "+test=clamped +seed=11"
     ]

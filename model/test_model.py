@@ -104,6 +104,16 @@ def test_quadratic_image_expansion():
             assert by == 16 * (-2 + 2 * ty + tx)
 
 
+def test_corner_expansion_reaches_the_limits():
+    for sign in (1, -1):
+        columns = [[255 if (x - 2) * (t - 2) * sign > 0 else 0 for t in range(5)] for x in range(5)]
+        assert ofe.expand_pixel(columns)[2] == 1148 * sign
+    east = [[255 if x > 2 else 0] * 5 for x in range(5)]
+    north = [[255 if t < 2 else 0 for t in range(5)] for x in range(5)]
+    assert ofe.expand_pixel(east)[3] == 1530
+    assert ofe.expand_pixel(north)[4] == -1530
+
+
 def test_beat_packing_round_trip():
     rng = random.Random(4)
     for _ in range(2000):

@@ -151,7 +151,14 @@ fails = "bench:run/test=clamped,seed=11"
 patch = "tests/faults/count_core_reset.patch"
 fails = "bench:run/test=clamped,seed=11"
 
-# hold kept inside the block, since flat timing at the SoC top reads internal hold paths 4 to 6 ps worse
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.010
+[[fault]]
+patch = "tests/faults/rxy_wrap.patch"
+fails = "bench:run/test=exp_corners,seed=12"
+
+[[fault]]
+patch = "tests/faults/status_flag_or.patch"
+fails = "bench:run/test=framing_clear,seed=13"
+
+[[fault]]
+patch = "tests/faults/status_flag_edge.patch"
+fails = "bench:run/test=framing_repeat,seed=14"

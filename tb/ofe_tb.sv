@@ -23,7 +23,7 @@ module ofe_tb;
   localparam logic [11:0] ADDR_LAMBDA = 12'h018;
   localparam logic [11:0] ADDR_CLAMPED = 12'h01C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4F46_4532;
+  localparam logic [31:0] ID_VALUE = 32'h4F46_4533;
   localparam logic [31:0] PASS_MASK = 32'h0000_0031;
   localparam logic [31:0] SIZE_MASK = 32'h07FF_07FF;
   localparam logic [31:0] SHIFT_MASK = 32'h0000_001F;
@@ -242,12 +242,6 @@ module ofe_tb;
     return stripe == stripe_count - 1 ? width - 48 * stripe : 48;
   endfunction
 
-  // the revision 1.1 cases live in eco1/, beside the expected counts of all cases
-  function automatic string case_base(input string name);
-    if (name.len() > 5 && name.substr(0, 4) == "eco1/") return name.substr(5, name.len() - 1);
-    return name;
-  endfunction
-
   task automatic load_case(input string name);
     int index;
     int beats;
@@ -257,7 +251,7 @@ module ofe_tb;
     $readmemh($sformatf("tests/cases/%s/ref.hex", name), ref_mem);
     $readmemh($sformatf("tests/cases/%s/out.hex", name), out_mem);
     case_clamped[0] = 'x;
-    $readmemh($sformatf("tests/cases/eco1/%s/clamped.hex", case_base(name)), case_clamped);
+    $readmemh($sformatf("tests/cases/%s/clamped.hex", name), case_clamped);
     if ($isunknown(case_clamped[0])) abort_run($sformatf("case %s has no expected CLAMPED", name));
     case_name = name;
     cfg_pass = cfg_mem[0];
@@ -761,15 +755,28 @@ module ofe_tb;
     ahb_hwdata = random_word();
   endfunction
 
+  function automatic void write_phase(input logic [11:0] addr);
+    ahb_hsel = 1;
+    ahb_htrans = TRANS_NONSEQ;
+    ahb_haddr = addr;
+    ahb_hwrite = 1;
+    ahb_hsize = SIZE_WORD;
+    ahb_hwdata = random_word();
+  endfunction
+
   // CLAMPED and STATUS in turn in back-to-back reads until BUSY falls, then CLAMPED once more. DONE and the new
   // count arrive on one edge, so a CLAMPED read just before a STATUS read that still shows BUSY must give the
   // previous pass's value, and the one just before the first STATUS read without BUSY gives either value.
-  task automatic poll_pass_end(input logic [31:0] events, output logic [31:0] status, output logic [31:0] boundary,
-                               output logic [31:0] after, output bit busy_seen);
+  // With clear_after, the address phase after the last CLAMPED read is a W1C of every sticky bit.
+  task automatic poll_pass_end(input logic [31:0] events, input bit clear_after, output logic [31:0] status,
+                               output logic [31:0] boundary, output logic [31:0] after, output bit busy_seen);
     logic [31:0] clamped = 0;
     bit status_phase = 0;
     bit ended = 0;
     bit finished = 0;
+    bit sticky_reported = 0;
+    bit framing_reported = 0;
+    bit clamped_reported = 0;
     real deadline = $realtime + pass_budget_ns();
     busy_seen = 0;
     @(posedge hclk);
@@ -778,7 +785,8 @@ module ofe_tb;
     while (!finished) begin
       @(posedge hclk);
       #(HCLK_DRIVE_NS);
-      if (ended) idle_phase();
+      if (ended && clear_after) write_phase(ADDR_STATUS);
+      else if (ended) idle_phase();
       else read_phase(status_phase ? ADDR_CLAMPED : ADDR_STATUS);
       @(negedge hclk);
       if (ended) begin
@@ -788,13 +796,20 @@ module ofe_tb;
         clamped = ahb_hrdata;
       end else begin
         status = ahb_hrdata;
-        if (status[BUSY] && status[3:1] != model_sticky[3:1])
+        if (status[BUSY] && status[3:1] != model_sticky[3:1] && !sticky_reported) begin
+          sticky_reported = 1;
           fail($sformatf("%s: STATUS %h during the pass, expected sticky bits %h", case_name, status, model_sticky));
-        if (status[BUSY] && (status[5:4] & ~(model_sticky[5:4] | events[5:4])) != 0)
-          fail($sformatf("%s: STATUS %h shows an unexpected framing error", case_name, status));
-        if (status[BUSY] && clamped != model_clamped)
+        end
+        if (status[BUSY] && (status[5:4] & ~(model_sticky[5:4] | events[5:4])) != 0 && !framing_reported) begin
+          framing_reported = 1;
+          fail($sformatf("%s: STATUS %h during the pass shows a framing error that is neither sticky (%h) nor due (%h)",
+                         case_name, status, model_sticky, events));
+        end
+        if (status[BUSY] && clamped != model_clamped && !clamped_reported) begin
+          clamped_reported = 1;
           fail($sformatf("%s: CLAMPED %h while BUSY, expected the previous pass's %h", case_name, clamped,
                          model_clamped));
+        end
         if (status[BUSY]) busy_seen = 1;
         else ended = 1;
         boundary = clamped;
@@ -804,11 +819,18 @@ module ofe_tb;
         abort_run($sformatf("%s: pass does not end (frame-1 %0d/%0d, frame-2 %0d/%0d, results %0d/%0d)", case_name,
                             cur_index, cur_total, ref_index, ref_total, out_index, out_total));
     end
+    if (clear_after) begin
+      @(posedge hclk);
+      #(HCLK_DRIVE_NS);
+      idle_phase();
+      ahb_hwdata = STICKY_MASK;
+      @(negedge hclk);
+    end
   endtask
 
   // polls until BUSY falls, then checks counts, STATUS, CLAMPED and ID; events are the sticky bits the pass must
   // set, and a pass that was running across ahb_hresetn sets no DONE and leaves CLAMPED as it is
-  task automatic finish_pass(input logic [31:0] events, input bit counted = 1);
+  task automatic finish_pass(input logic [31:0] events, input bit counted = 1, input bit clear_after = 0);
     logic [31:0] status;
     logic [31:0] boundary;
     logic [31:0] after;
@@ -816,7 +838,7 @@ module ofe_tb;
     bit busy_seen;
     longint spans = 0;
     longint cycles;
-    poll_pass_end(events, status, boundary, after, busy_seen);
+    poll_pass_end(events, clear_after, status, boundary, after, busy_seen);
 
     if (cur_index != cur_total || ref_index != ref_total || out_index != out_total)
       fail($sformatf("%s: BUSY fell with frame-1 %0d/%0d, frame-2 %0d/%0d, results %0d/%0d", case_name,
@@ -824,6 +846,7 @@ module ofe_tb;
     model_sticky |= events | (32'(counted) << DONE);
     if (status != model_sticky)
       fail($sformatf("%s: STATUS %h after the pass, expected %h", case_name, status, model_sticky));
+    if (clear_after) model_write(ADDR_STATUS, STICKY_MASK, SIZE_WORD);
     pass_open = 0;
     armed = 0;
 
@@ -891,53 +914,117 @@ module ofe_tb;
     $display("FIGURE stripe_overhead_cycles %0d", pass_overhead);
   endtask
 
-  // the framing bits follow core flags that clear only at the next START, so they are written 1 only after a clean pass
-  task automatic test_framing();
-    logic [31:0] others = (32'h1 << DONE) | (32'h1 << ABORTED) | (32'h1 << START_IGNORED);
-
-    load_case("flow_basic");
-    stalls = 1;
+  task automatic framing_pass(input int cur_at, input int ref_at, input logic [31:0] events, input bit clear_after);
     program_case();
+    arm_sources(0);
+    cur_flip = cur_at;
+    ref_flip = ref_at;
+    start_pass();
+    finish_pass(events, 1, clear_after);
+  endtask
+
+  task automatic check_status_later(input string what);
+    repeat (20) @(posedge hclk);
+    check_reg(ADDR_STATUS, model_sticky, what);
+  endtask
+
+  // a W1C in the first transfer after BUSY falls must clear the framing bits for good, as must ahb_hresetn
+  task automatic test_framing_clear();
+    logic [31:0] flags [2] = '{32'h1 << FRAME1_ERROR, 32'h1 << FRAME2_ERROR};
+    logic [31:0] status;
+    string names [2] = '{"frame-1", "frame-2"};
+
+    load_case("clamp_both");
+    stalls = 0;
     clear_status();
-    arm_sources(0);
-    cur_flip = 100;
-    ref_flip = 32 * (height + 12) - 1;
-    start_pass();
-    finish_pass((32'h1 << FRAME1_ERROR) | (32'h1 << FRAME2_ERROR));
+    for (int stream = 0; stream < 2; stream++) begin
+      framing_pass(stream == 0 ? 2 : -1, stream == 1 ? 2 : -1, flags[stream], 1);
+      check_reg(ADDR_STATUS, model_sticky, {names[stream], " error: STATUS after the W1C"});
+      check_status_later({names[stream], " error: STATUS well after the W1C"});
+      framing_pass(-1, -1, 0, 0);
+      clear_status();
+    end
 
-    load_case("flow_tiny");
+    for (int stream = 0; stream < 2; stream++) begin
+      framing_pass(stream == 0 ? 2 : -1, stream == 1 ? 2 : -1, flags[stream], 0);
+      ahb_reset(5);
+      reg_read(ADDR_STATUS, status, 1);
+      if (status != 0)
+        fail($sformatf("%s error: STATUS %h in the first cycle after ahb_hresetn", names[stream], status));
+      check_status_later({names[stream], " error: STATUS well after ahb_hresetn"});
+      framing_pass(-1, -1, 0, 0);
+      clear_status();
+    end
+
+    // rst_n after the error: ABORTED and the error
+    load_case("flow_basic");
     program_case();
-    reg_write(ADDR_STATUS, others);
     arm_sources(0);
+    cur_flip = 2;
     start_pass();
-    finish_pass(0);
-    reg_write(ADDR_STATUS, 32'h1 << FRAME1_ERROR);
-    check_reg(ADDR_STATUS, model_sticky, "FRAME1_ERROR cleared");
-    reg_write(ADDR_STATUS, 32'h1 << FRAME2_ERROR);
-    check_reg(ADDR_STATUS, model_sticky, "FRAME2_ERROR cleared");
+    wait_frame1(cur_total / 2);
+    core_reset_assert();
+    wait_clk(4);
+    pass_open = 0;
+    armed = 0;
+    wait_clk(8);
+    core_reset_release();
+    wait_idle("core reset after a framing error", status);
+    model_sticky |= (32'h1 << ABORTED) | flags[0];
+    model_clamped = 0;
+    if (status != model_sticky) fail($sformatf("STATUS %h after a core reset that followed a framing error, expected %h",
+                                               status, model_sticky));
+    clear_status();
 
-    reg_write(ADDR_STATUS, others);
+    // ahb_hresetn in mid-pass, between errors: neither is reported
+    program_case();
     arm_sources(0);
-    ref_flip = 200;
+    cur_flip = 2;
+    ref_flip = ref_total - 5;
     start_pass();
-    finish_pass(32'h1 << FRAME2_ERROR);
+    wait_frame1(cur_total / 2);
+    ahb_reset(5);
+    finish_pass(0, 0);
+    check_status_later("STATUS after a pass across ahb_hresetn with framing errors");
+
+    // errors inside and at the ends of stripes, with stalls, and exact results all the same
+    stalls = 1;
+    framing_pass(100, 32 * (height + 12) - 1, flags[0] | flags[1], 1);
+    check_reg(ADDR_STATUS, model_sticky, "both errors: STATUS after the W1C");
+    framing_pass(-1, 200, flags[1], 1);
+    check_reg(ADDR_STATUS, model_sticky, "frame-2 error: STATUS after the W1C");
 
     load_case("exp_narrow");
+    framing_pass(2 * (48 + 4) * height - 1, -1, flags[0], 0);
+    reg_write(ADDR_STATUS, flags[1]);
+    check_reg(ADDR_STATUS, model_sticky, "W1C of FRAME2_ERROR alone");
+    reg_write(ADDR_STATUS, flags[0]);
+    check_reg(ADDR_STATUS, model_sticky, "W1C of FRAME1_ERROR");
+  endtask
+
+  // tlast on the first beat of passes in a row: the core's flag drops for only a cycle or so between them
+  task automatic test_framing_repeat();
+    load_case("exp_corners");
+    stalls = 0;
     program_case();
-    reg_write(ADDR_STATUS, others);
-    arm_sources(0);
-    cur_flip = 2 * (48 + 4) * height - 1;
-    start_pass();
-    finish_pass(32'h1 << FRAME1_ERROR);
+    clear_status();
+    for (int i = 0; i < 3; i++) begin
+      arm_sources(1);
+      cur_flip = 0;
+      start_pass();
+      finish_pass(32'h1 << FRAME1_ERROR, 1, 1);
+      check_reg(ADDR_STATUS, model_sticky, $sformatf("expansion pass %0d: STATUS after the W1C", i));
+    end
 
     load_case("flow_tiny");
     program_case();
-    reg_write(ADDR_STATUS, others);
-    arm_sources(0);
-    start_pass();
-    finish_pass(0);
-    clear_status();
-    check_reg(ADDR_STATUS, 0, "STATUS cleared after a clean pass");
+    for (int i = 0; i < 3; i++) begin
+      arm_sources(1);
+      ref_flip = 0;
+      start_pass();
+      finish_pass(32'h1 << FRAME2_ERROR, 1, 1);
+      check_reg(ADDR_STATUS, model_sticky, $sformatf("flow pass %0d: STATUS after the W1C", i));
+    end
   endtask
 
   task automatic test_core_reset();
@@ -1307,15 +1394,15 @@ module ofe_tb;
     logic [31:0] status;
 
     // each count differs from the one before, so that a read while BUSY tells the passes apart
-    load_case("eco1/clamp_x");
+    load_case("clamp_x");
     run_case(1);
-    load_case("eco1/clamp_y");
+    load_case("clamp_y");
     run_case(1);
-    load_case("eco1/clamp_both");
+    load_case("clamp_both");
     run_case(1);
-    load_case("eco1/clamp_none");
+    load_case("clamp_none");
     run_case(1);
-    load_case("eco1/clamp_y");
+    load_case("clamp_y");
     run_case(0);
 
     // expansion after a flow pass, with random bits where a flow beat carries its prior flow
@@ -1323,7 +1410,7 @@ module ofe_tb;
     run_case(1);
 
     // read-only
-    load_case("eco1/clamp_both");
+    load_case("clamp_both");
     run_case(0);
     reg_write(ADDR_CLAMPED, 32'hFFFF_FFFF);
     reg_write(ADDR_CLAMPED + 1, 32'h0000_0000, SIZE_BYTE);
@@ -1331,7 +1418,7 @@ module ofe_tb;
     check_reg(ADDR_CLAMPED, model_clamped, "CLAMPED after writes");
 
     // START while BUSY
-    load_case("eco1/clamp_x");
+    load_case("clamp_x");
     stalls = 1;
     program_case();
     clear_status();
@@ -1343,7 +1430,7 @@ module ofe_tb;
     finish_pass(0);
 
     // rst_n during a pass, then the same case again from a cleared count
-    load_case("eco1/clamp_y");
+    load_case("clamp_y");
     stalls = 1;
     program_case();
     clear_status();
@@ -1364,7 +1451,7 @@ module ofe_tb;
     run_case(1);
 
     // ahb_hresetn during a pass
-    load_case("eco1/clamp_x");
+    load_case("clamp_x");
     stalls = 1;
     program_case();
     clear_status();
@@ -1377,7 +1464,7 @@ module ofe_tb;
     check_reg(ADDR_STATUS, 0, "STATUS after a pass across ahb_hresetn");
 
     // rst_n from the last result until after DONE
-    load_case("eco1/clamp_both");
+    load_case("clamp_both");
     for (int offset = 0; offset <= 12; offset++) reset_after_results(offset);
     run_case(1);
 
@@ -1389,16 +1476,22 @@ module ofe_tb;
     #0;
     reset_both();
     if (test_name == "exp_narrow") test_stream("exp_narrow", 1);
-    else if (test_name == "flow_basic") test_stream("flow_basic", 1);
-    else if (test_name == "flow_reach") test_stream("flow_reach", 1, 1);
-    else if (test_name == "flow_tiny") test_stream("flow_tiny", 3);
+    else if (test_name == "exp_corners") begin
+      test_stream("exp_corners", 1);
+      test_stream("exp_checker", 1);
+    end else if (test_name == "flow_basic") begin
+      test_stream("flow_basic", 1);
+      test_stream("flow_tiny", 3);
+    end else if (test_name == "flow_reach") test_stream("flow_reach", 1, 1);
     else if (test_name == "flow_sat") test_stream("flow_sat", 1);
-    else if (test_name == "framing") test_framing();
+    else if (test_name == "framing_clear") test_framing_clear();
+    else if (test_name == "framing_repeat") test_framing_repeat();
     else if (test_name == "core_reset") test_core_reset();
     else if (test_name == "ahb_reset") test_ahb_reset();
-    else if (test_name == "registers") test_registers();
-    else if (test_name == "control") test_control();
-    else if (test_name == "workload") test_workload();
+    else if (test_name == "registers") begin
+      test_registers();
+      test_control();
+    end else if (test_name == "workload") test_workload();
     else if (test_name == "clamped") test_clamped();
     else abort_run($sformatf("unknown test '%s'", test_name));
 
