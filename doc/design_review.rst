@@ -249,5 +249,5 @@ DR-20 concern the ECO alone; its scripts run at commit a301670, and revision
      - The hold stage buffers endpoints under 12 ps, extracts and times each
        round after routing, and fails when hold stays under 11 ps after three
        rounds.
-     - the hold stage's own check in every full build; sign-off goal
-       ``hold_slack_ns`` of 10 ps
+     - the hold stage's own check in every full build; sign-off's hold
+       slack in the release run (10 ps or more)
