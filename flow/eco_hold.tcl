@@ -75,8 +75,35 @@ puts "eco_hold: round $round, [dict size $targets] endpoints under $hold_margin 
 foreach item $skipped {
   puts "eco_hold: left $item"
 }
-if {$round > 1 && [dict size $targets] == 0} {
-  error "hold is under the check and no endpoint under $hold_margin ps can take a buffer"
+
+# nets over the slew limit at either corner
+# Routed wires and sign-off's fast corner can read a wide net's slew above what the last design
+# repair saw (sign-off found 331 ps at FF on a select net of 100 loads whose driver was already
+# the fastest flavour), so the far half of such a net's loads gets a buffer of its own.
+set slew_limit 290
+set slew_buffer BUFx12f_ASAP7_75t_L
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_nets {}
+foreach line [split $text \n] {
+  if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    continue
+  }
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+    dict set slew_nets [$net getName] 1
+  }
+}
+puts "eco_hold: round $round, [dict size $slew_nets] nets over $slew_limit ps of slew"
+
+if {$round > 1 && [dict size $targets] == 0 && [dict size $slew_nets] == 0} {
+  error "the check failed and no endpoint under $hold_margin ps or net over $slew_limit ps can take a buffer"
 }
 if {[dict size $targets] > $buffer_limit} {
   error "[dict size $targets] endpoints under the hold margin, more than the $buffer_limit this stage will route"
@@ -111,6 +138,41 @@ dict for {name slack} $targets {
   incr count
 }
 puts "eco_hold: $count buffers inserted"
+
+set split 0
+foreach name [dict keys $slew_nets] {
+  set net [$block findNet $name]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - driver_x driver_y
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction==input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - x y
+    lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $pin]
+  }
+  if {[llength $loads] < 2} {
+    continue
+  }
+  set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set pins {}
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    lassign $load - x y pin
+    lappend pins $pin
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
+  set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
+  insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [list $x $y] \
+    -buffer_name ${prefix}slew_$split -net_name ${prefix}slew_net_$split
+  dict set touched $name 1
+  incr split
+}
+puts "eco_hold: $split nets split for slew"
 detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
@@ -119,7 +181,7 @@ foreach inst $fixed {
 # the touched nets lose their wires and are routed again
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[dict exists $touched $name] || [string match ${prefix}net_* $name]} {
+  if {[dict exists $touched $name] || [string match ${prefix}net_* $name] || [string match ${prefix}slew_net_* $name]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -35,10 +35,24 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 sta::redirect_file_end
 
 set worst [worst_slack -min]
+set worst_setup [worst_slack -max]
+set slew_limit 300
+set_max_transition $slew_limit [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_text [sta::redirect_string_end]
+set slew_over [regexp -all -line {\(VIOLATED\)} $slew_text]
 set path_end [lindex [find_timing_paths -path_delay min -group_path_count 1 -endpoint_path_count 1] 0]
 set endpoint [get_full_name [[$path_end vertex] pin]]
 set line [format "hold_check: round %d, worst hold %.2f ps at %s, check %.1f ps" $round $worst $endpoint $hold_check]
-if {$worst < $hold_check} {
+append line [format ", setup %.2f ps, %d pins over %d ps of slew" $worst_setup $slew_over $slew_limit]
+
+# a setup miss is not something another round of buffers mends
+if {$worst_setup < 0} {
+  puts "$line: setup missed"
+  exit 1
+}
+if {$worst < $hold_check || $slew_over > 0} {
   puts "$line: under"
   exit 3
 }
