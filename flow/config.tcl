@@ -91,6 +91,7 @@ set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DH
 
 # floorplan
 set core_utilization 0.47
+set frozen_die_height 127.44
 set aspect_ratio 2.0
 set core_margin 2.16
 set macro_x_grid 0.432

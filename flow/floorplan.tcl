@@ -49,15 +49,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} {
     set row_height [um [$site getHeight]]
   }
 }
+
 # the die is 2:1 and the core sits inside it by the margin on every side
-set die_height [expr {(3.0 * $core_margin + sqrt($core_margin * $core_margin + 2.0 * $core_target)) / 2.0}]
-set die_height [snap $die_height $row_height]
+# The outline was fixed at RTL freeze as the die that 47% utilization gave release 1.0's
+# netlist, so later netlists keep that die and the utilization follows from their area.
+set die_height $frozen_die_height
+if {abs([snap $die_height $row_height] - $die_height) > 1e-6} {
+  error "frozen die height $die_height um is not a whole number of rows"
+}
 set die_width [expr {$aspect_ratio * $die_height}]
 set core_box [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
