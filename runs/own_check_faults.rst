@@ -233,3 +233,21 @@ With a register pattern that matches no new register,
 Not tried on a bad input: the cone script's other stops (a register of the
 release missing from the new netlist, a net with two drivers, an output
 without a driver) and the ECO stage's own errors in ``flow/eco1.tcl``.
+
+Revision 1.2
+------------
+
+The hold stage's check, ``flow/hold_check.tcl``, failed on real inputs
+before it passed. In R25 and R26 the first round's database, whose buffers
+had been timed before their nets were routed again, stopped the round::
+
+  hold_check: round 1, worst hold 6.72 ps at u_window.u_bank01_hi.u_macro/wdata_in[3], check 11.0 ps: under
+  hold_check: round 1, worst hold 5.38 ps at u_window.u_bank01_hi.u_macro/wdata_in[3], check 11.0 ps: under
+
+With the slew and setup terms added, the check was run by hand on R26's
+final hold-stage database, which sign-off had failed for slew (exit 3)::
+
+  hold_check: round 9, worst hold 11.53 ps at u_average.u_ram_odd.u_macro/wd_in[49], check 11.0 ps, setup 28.17 ps, 26 pins over 300 ps of slew: under
+
+Not tried on a bad input: the check's stop on negative setup, and the make
+rule's stop after three rounds.
