@@ -220,36 +220,6 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass
      - 50.4% of the core with macros
      - `r20_r21.rst`
-   * - R22
-     - 6048fb9
-     - revision 1.1 ECO on R21's database: cones copied, placed, routed, hold repaired, layout sign-off groups
-     - -41.9 (sign-off, the count's carry chain)
-     - -0.070
-     - both modes met, +10.25 ps worst
-     - none at global route
-     - 0 router markers; sign-off drc and lvs pass
-     - 458 cells added, 74 removed
-     - `r22_r23_eco1.rst`
-   * - R23
-     - 8bfb6af
-     - revision 1.1 ECO with flavour swaps on the new logic, ``make signoff-eco1 SIGNOFF_ARGS=--release``
-     - +43.3 (sign-off, extracted)
-     - 0
-     - both modes met, +10.25 ps worst
-     - none at global route
-     - 0 router markers; sign-off drc and lvs pass
-     - 51.0% of the core with macros; 458 cells added
-     - `r22_r23_eco1.rst`
-   * - R24
-     - dbadf74
-     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release`` from a clean clone: 1.0 rebuilt and signed off, then the ECO built on it and signed off, 2 h 56 min
-     - +43.3 (both sign-offs)
-     - 0
-     - both modes met, +10.6 ps (1.0) and +10.25 ps (1.1)
-     - none at global route
-     - 0 router markers; sign-off drc and lvs pass
-     - 458 cells added, 74 removed
-     - `r22_r23_eco1.rst`
    * - R21
      - 742abc0
      - release: resize and clock tree stages mirroring in a process of their own; every stage from a clean clone and an empty build folder, ``signoff run --release``
@@ -291,16 +261,36 @@ stay empty until the clock tree and routing exist.
      - 458 cells added, 74 removed
      - `r22_r23_eco1.rst`
 
+   * - R25
+     - aab474d
+     - revision 1.2, every stage in the working checkout
+     - +39.2 (flow, extracted, after the flavour swaps)
+     - 0
+     - 11.33 ps after the hold stage's second round (flow's check)
+     - none at global route
+     - 0 router markers
+     - 61,090 cells synthesized
+     - `r25_r27_rev12.rst`
+   * - R26
+     - 00ae073
+     - revision 1.2, every stage from a clean clone and an empty build folder, ``signoff run --record``
+     - +28.2 (sign-off, extracted)
+     - 0
+     - both modes met, +12.17 ps worst (sign-off)
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass; electrical failed (slew 331 ps at FF on one net), outline goal failed (32,620 um2)
+     - die 255.42 x 127.71 um, not the frozen outline
+     - `r25_r27_rev12.rst`
+@@R27ROW@@
 
 ``eco1_layout.png`` shows R23's cells with the ECO's own cells in red
 (``make eco1-picture``): the copied cones and the clock gate clones, 451 cells.
 
-``runs/signoff.csv`` holds the figures of R21 as written by
-``signoff run signoff/sealskin_ofe.toml --record`` on R21's database (a run
-of its own after the release sign-off, 29 passed, 15 min 25 s); sign-off's
-``record`` check compares later runs with it. R20 and R21 passed that
-comparison against R19's figures (18 of 18 items). Its ``sealskin_ofe_eco1``
-row holds R23's figures, written the same way on R23's database.
+``runs/signoff.csv`` holds, for ``sealskin_ofe``, the figures of R26 as
+written by ``signoff run signoff/sealskin_ofe.toml --record`` on R26's
+database, and sign-off's ``record`` check compares later runs with them.
+Its ``sealskin_ofe_eco1`` row holds R23's figures, written the same way on
+R23's database.
 
 ``placement_repeat.rst`` records why two placements of one database
 differed and how the stage was made to repeat, ``r20_r21.rst`` the same
@@ -319,3 +309,8 @@ the first full pass. At 47% utilization the floorplan gives a die of
 called for no RTL change. R11's fix for sign-off's RTL comparison lay in
 synthesis and left the RTL as it was. Any later RTL change needs a reason
 from a report, a review or a failing test.
+
+Revision 1.1 changed the RTL by patches that the ECO applied to copies.
+Revision 1.2 changed ``rtl/`` itself, for the failing testbench runs
+``exp_corners``, ``framing_clear`` and ``framing_repeat``, and carries 1.1's
+clamp count there. The outline stays the one fixed at freeze.
