@@ -98,13 +98,18 @@ $(FLOW_DIR)/eco.odb: $(STAMPS)/eco.sum
 	$(OPENROAD_RUN) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
 
 # hold buffers on the routed design, with the wires of the nets they touch routed again, then
-# extracted and timed; a round under the check is followed by another, up to three
+# extracted and timed; a round under the check is followed by another, up to three, and an
+# attempt that the router stops on a pin without access (exit 4) is made again
 HOLD_ROUNDS := 3
 
 $(FLOW_DIR)/eco_hold.odb: $(STAMPS)/eco_hold.sum
-	@rm -f $(LOGS)/eco_hold.log; \
+	@rm -f $(LOGS)/eco_hold.log $(FLOW_DIR)/reports/eco_hold_access.txt; \
 	for round in $$(seq $(HOLD_ROUNDS)); do \
-	  HOLD_ROUND=$$round $(OPENROAD_RUN) flow/eco_hold.tcl >> $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
+	  for attempt in 1 2 3 4; do \
+	    HOLD_ROUND=$$round $(OPENROAD_RUN) flow/eco_hold.tcl >> $(LOGS)/eco_hold.log 2>&1; status=$$?; \
+	    [ $$status -eq 4 ] || break; \
+	  done; \
+	  [ $$status -eq 0 ] || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
 	  EXTRACT_STAGE=eco_hold $(OPENROAD_RUN) flow/extract.tcl >> $(LOGS)/eco_hold.log 2>&1 || { tail -20 $(LOGS)/eco_hold.log; exit 1; }; \
 	  HOLD_ROUND=$$round $(OPENROAD_RUN) flow/hold_check.tcl >> $(LOGS)/eco_hold.log 2>&1; status=$$?; \
 	  grep '^hold_check:' $(LOGS)/eco_hold.log | tail -1; \

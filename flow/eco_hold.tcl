@@ -178,6 +178,33 @@ foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
 
+# pins that an earlier attempt of the router found without an access point
+# The router can stop on a pin next to a new buffer whose own net was not touched (DRT-1231).
+# That pin's net loses its wires too, and the stage runs again.
+set access_file $report_dir/eco_hold_access.txt
+if {[file exists $access_file]} {
+  set channel [open $access_file]
+  set blocked [split [string trim [read $channel]] \n]
+  close $channel
+  foreach name $blocked {
+    set inst_name [file dirname $name]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no instance $inst_name for the blocked pin $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  puts "eco_hold: [llength $blocked] pins without access in an earlier attempt, their cells' nets routed again"
+}
+
 # the touched nets lose their wires and are routed again
 foreach net [$block getNets] {
   set name [$net getName]
@@ -190,6 +217,21 @@ foreach net [$block getNets] {
 }
 global_route -end_incremental -congestion_report_file $report_dir/eco_hold_congestion_$round.rpt
 
-detailed_route -output_drc $report_dir/eco_hold_drc_$round.rpt -verbose 1
+if {[catch {detailed_route -output_drc $report_dir/eco_hold_drc_$round.rpt -verbose 1} message]} {
+  set channel [open $flow_dir/logs/eco_hold.log]
+  set log [read $channel]
+  close $channel
+  set found [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$message ne "DRT-1231" || [llength $found] == 0} {
+    error $message
+  }
+  set channel [open $access_file a]
+  foreach {- name} $found {
+    puts $channel $name
+  }
+  close $channel
+  puts "eco_hold: the router found pins without access, [expr {[llength $found] / 2}] listed for the next attempt"
+  exit 4
+}
 
 write_db $flow_dir/eco_hold.odb
