@@ -281,14 +281,24 @@ stay empty until the clock tree and routing exist.
      - 0 router markers; sign-off drc and lvs pass; electrical failed (slew 331 ps at FF on one net), outline goal failed (32,620 um2)
      - die 255.42 x 127.71 um, not the frozen outline
      - `r25_r27_rev12.rst`
-@@R27ROW@@
+   * - R27
+     - 33f5988, 5a1b7ad
+     - release of revision 1.2: every stage from a clean clone and an empty build folder (the hold stage again after its DRT-1231 fix), ``signoff run --release`` twice (the first failed ``record`` alone) and the own checks
+     - +50.9 (sign-off, extracted)
+     - 0
+     - both modes met, +10.10 ps worst (sign-off)
+     - none at global route
+     - 0 router markers; sign-off drc and lvs pass
+     - 51.0% of the core with macros; 47.2% at the floorplan
+     - `r25_r27_rev12.rst`
 
 ``eco1_layout.png`` shows R23's cells with the ECO's own cells in red
 (``make eco1-picture``): the copied cones and the clock gate clones, 451 cells.
 
 ``runs/signoff.csv`` holds, for ``sealskin_ofe``, the figures of R26 as
 written by ``signoff run signoff/sealskin_ofe.toml --record`` on R26's
-database, and sign-off's ``record`` check compares later runs with them.
+database, with setup and hold renewed from R27's database by ``--only slack
+--record``, and sign-off's ``record`` check compares later runs with them.
 Its ``sealskin_ofe_eco1`` row holds R23's figures, written the same way on
 R23's database.
 

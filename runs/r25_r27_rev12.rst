@@ -81,7 +81,82 @@ moved outline's and lie 0.4% above the frozen one.
 R27: release
 ------------
 
-R27 is ``make gds views THREADS=12`` in a clean clone of 33f5988 (frozen
-outline and the slew split) with an empty build folder, then, after commit
-ef9ba65 (the record row) was pulled into the clone, ``make signoff
-THREADS=12 SIGNOFF_ARGS=--release``, whose flow stages were up to date.
+R27 started as ``make gds views THREADS=12`` in a clean clone of 33f5988
+(frozen outline and the slew split) with an empty build folder. The die
+came out at 254.88 x 127.44 um with the core 47.16% full at the floorplan.
+Setup was +3.3 ps after resize, +8.0 ps after the clock tree, -30.5 ps at
+global route (no overflow) and +50.9 ps after the routed design's flavour
+swaps. The hold stage's first round inserted 302 buffers and split no net,
+but detailed routing stopped after 1 h 3 min::
+
+  [ERROR DRT-1231] Pin u_gather.g3_ex\[1\]_reg/SI does not have access point
+
+The pin's own net had not been touched. Commit 5a1b7ad makes the stage list
+such a pin, destroy the wires of its cell's nets as well and run the round
+again. It was pulled into the clone, and ``make gds views THREADS=12`` went
+on from the hold stage, every earlier stage being up to date. The listed pin
+routed at the second attempt, and the stage needed all three rounds::
+
+  hold_check: round 1, worst hold 5.78 ps at u_window.u_bank00_hi.u_macro/wdata_in[9], check 11.0 ps, setup 50.88 ps, 0 pins over 300 ps of slew: under
+  hold_check: round 2, worst hold 8.44 ps at u_window.u_bank00_hi.u_macro/wdata_in[14], check 11.0 ps, setup 50.88 ps, 0 pins over 300 ps of slew: under
+  hold_check: round 3, worst hold 12.01 ps at u_gather.entry_ey[2]_reg/SI, check 11.0 ps, setup 50.88 ps, 0 pins over 300 ps of slew: ok
+
+with 302, 23 and 11 buffers. Each round again moved the macro data inputs
+that the round before had just brought over 12 ps, which is what the
+check is there for. Sign-off then ran on that database at commit 5a1b7ad:
+``signoff run signoff/sealskin_ofe.toml --release -j 10`` with the feed
+point comparison of ``make signoff`` before it (equal) and the project's own
+checks beside it.
+
+The first release sign-off of R27 (20 min 8 s at 10 cores) passed 29 checks,
+faults 13 of 13 among them, and failed ``record`` alone::
+
+  fail setup_slack_ns: 0.05088, recorded as 0.028172 (within 0.0178)
+
+Setup had moved by more than 2% of the period, the better way, so
+``signoff run --only slack --record`` on the same database renewed the
+setup and hold figures of ``signoff.csv`` (3727e6d), and the release
+sign-off ran again on that commit (18 min at 14 cores)::
+
+  PASS  faults       13 of 13 items passed, 151 s
+  PASS  record       18 of 18 items passed, 0 s
+  SIGNOFF PASS sealskin_ofe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The project's own checks on R27's database passed but for two items::
+
+  FAIL clock_latency clk min 271.6 max 325.5 mean 297.8 ps at 9484 registers, hclk min 302.5 max 313.1 mean 308.3 ps at 170 registers, late arrivals at SS, parasitics from build/flow/views/sealskin_ofe_slow.spef, clk mean limit 350 ps, hclk mean +10.5 ps from the clk mean (hclk mean +10.5 ps from the clk mean, outside -20 to +10 ps)
+  FAIL slow    ahb_in     setup block   761.8 model   757.5 difference   -4.4   hold block    41.3 model    46.5 difference   +5.2
+
+Both stand in ``signoff/pending``. The first run of ``check_layout`` failed
+every clock item because it read the slow SPEF while the view stage was
+still writing it; the run after the views had been written is the one
+above. Sign-off's worst hold, 10.10 ps at FF from ``s_axis_ref_tdata[86]``,
+lies 1.9 ps below what the hold stage's check read (12.01 ps), where R26
+had read 0.6 ps the other way. Input-port paths are timed with sign-off's
+port driver and budgets, which the flow's check does not use, so its 1 ps
+allowance is not enough for them. The block still keeps 10 ps.
+
+============================ ============ ============ ============
+figure                       R21 (1.0)    R26          R27
+============================ ============ ============ ============
+synthesized cells            60,720       61,080       61,080
+die                          254.88 x     255.42 x     254.88 x
+                             127.44 um    127.71 um    127.44 um
+setup (SS, sign-off)         +43.3 ps     +28.2 ps     +50.9 ps
+hold (sign-off, worst)       +10.6 ps     +12.17 ps    +10.10 ps
+hold stage buffers           51           283          336
+pin slew, worst              0.282 ns     0.331 ns     0.283 ns
+clock pin slew (TT)          38.5 ps      41.4 ps      39.3 ps
+SLVT share                   2.7%         n/a          4.0%
+wire                         365,114 um   375,340 um   370,658 um
+power (TT)                   103.3 mW     103.3 mW     103.2 mW
+IR drop, worst rail          2.28%        2.35%        2.27%
+window read net, worst       67.1 um      n/a          80.7 um
+scan chains                  599 to 600   n/a          603 to 604
+============================ ============ ============ ============
+
+Not done: R27 is not one ``make signoff`` from a clean clone. Its flow
+stages up to the setup ECO ran at 33f5988 and the rest at 5a1b7ad, whose
+flow inputs differ only in the hold stage, and sign-off and the own checks
+were run one by one as ``make signoff`` runs them. The layout picture is
+R27's (``make picture``).
