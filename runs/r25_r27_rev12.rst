@@ -116,7 +116,7 @@ faults 13 of 13 among them, and failed ``record`` alone::
 Setup had moved by more than 2% of the period, the better way, so
 ``signoff run --only slack --record`` on the same database renewed the
 setup and hold figures of ``signoff.csv`` (3727e6d), and the release
-sign-off ran again on that commit (18 min at 14 cores)::
+sign-off ran again on that commit (15 min 47 s at 14 cores)::
 
   PASS  faults       13 of 13 items passed, 151 s
   PASS  record       18 of 18 items passed, 0 s
