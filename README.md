@@ -253,7 +253,9 @@ The hold stage (`flow/eco_hold.tcl`) buffers every endpoint under 12 ps of
 hold and splits every net over 290 ps of slew, routes the touched nets
 again, extracts, and times the result with `flow/hold_check.tcl`. A round
 that leaves hold under 11 ps or a pin over 300 ps is followed by another,
-and the stage fails after three, or at once on negative setup.
+and the stage fails after three, or at once on negative setup. When the
+router stops on a pin without an access point (DRT-1231), the pin's cell
+has its nets routed again and the round is repeated, up to four times.
 
 A full run takes about an hour and a half on 8 threads and needs about
 27 GB for detailed routing. Stages rerun only when the content of their
