@@ -47,7 +47,7 @@ models and compares each port group with the block's own timing
 The abstract keeps the outline (254.88 by 127.44 um), pins and pin order of
 release 1.0, so the SoC floorplan and pin connection do not change. The
 netlist, timing models, SPEF, SDC and scan description are new in revision
-1.2.
+1.3 (run R29), and replace those of every earlier revision.
 
 Placement in the SoC
 --------------------

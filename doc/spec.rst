@@ -595,8 +595,8 @@ is 250.56 by 123.12 um on the placement grid. A margin of 2.16 um gives a
 die of 254.88 by 127.44 um. The first estimate of 230 by 115 um assumed
 52,000 cells at 0.13 um2 each; the floorplan script scales its macro
 positions to the real core. The floorplan keeps this die for later
-netlists. Revision 1.2 has 9,190 um2 of cells after scan replacement, which
-fill the core to 47.2% (run R27).
+netlists. Revision 1.3 has 9,122.5 um2 of cells after scan replacement,
+which fill the core to 46.9% (run R29).
 
 Data enters on the south edge and flows west to east. The frame-1 and
 frame-2 pins are packed from the west end of the south edge in the DMA's

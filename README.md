@@ -196,9 +196,17 @@ Known weaknesses:
 
 The outline was fixed at RTL freeze: 254.88 x 127.44 um, the 2:1 die that
 47% utilization gave release 1.0's netlist (core 250.56 x 123.12 um). The
-floorplan takes that die from its configuration, so revision 1.2's netlist
-fills the core to 47.2% at the floorplan. Revision 1.2 changed the RTL
-for two failing tests (above); no other RTL change was made after freeze.
+floorplan takes that die from its configuration, so revision 1.3's netlist
+fills the core to 46.9% at the floorplan (R29).
+
+The RTL changed after freeze in three revisions, and in no other way:
+
+| revision | RTL change | files |
+|---|---|---|
+| 1.1 | the clamp count and `CLAMPED`, first an ECO patch, now in the mainline RTL | `ofe_gather`, `ofe_regs`, `sealskin_ofe` |
+| 1.2 | `q11` in 16 bits; the core clears its framing flags two `clk` cycles before the acknowledge, and the register file takes each flag once, after the acknowledge of its pass; ID 0x4F46_4533 | `ofe_polyexp`, `ofe_sequencer`, `ofe_stream_in`, `ofe_regs`, `sealskin_ofe` |
+| 1.3 | only the acknowledge of a START accepted since the register reset arms the framing-flag take; ID 0x4F46_4534 | `ofe_regs` |
+
 Coverage runs in CI.
 
 ## Layout of the repository
@@ -268,7 +276,7 @@ arrival), `scripts/check_scan.tcl`, the scan shift simulation
 `scripts/scan_shift.sh` on the routed netlist, `scripts/reset_xcheck.sh`
 and the timing model read-back `scripts/check_model.tcl`
 ([runs/model_readback.rst](runs/model_readback.rst)). Sign-off's `faults`
-check plants the thirteen patches of `tests/faults/` that the configuration
+check plants the fourteen patches of `tests/faults/` that the configuration
 lists and requires a testbench run to fail on each. Each of the project's
 own checks was run once on an input with known faults and failed on it;
 [runs/own_check_faults.rst](runs/own_check_faults.rst) lists the inputs,
