@@ -250,9 +250,8 @@ database, `scripts/check_floorplan.tcl`, the chain check
 `scripts/check_scan.tcl` and the four-state reset check
 `scripts/reset_xcheck.sh`. A run of `.ci/run` from a clean clone of commit
 76a3015 with an empty HOME took 16 min 26 s on 3 threads, beside R28's flow
-on 12, and passed; one from a clean clone of 74dff7e took 12 min 32 s on 8
-threads and passed. The commits after it change only documents and run
-records.
+on 12, and passed; one from a clean clone of b05e903 took 11 min 33 s on 8
+threads and passed. The commits after it change only documents.
 
 The throughput goals (`bench_pixels_per_kcycle` and `hd_flow_pass_cycles`)
 come from the testbench's workload run and the outline goal
